@@ -9,6 +9,15 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 
+# The tree builder cannot join a clock pin of a dont_touch register, nor repair a buffer tree in
+# front of one (RSZ-3006), so the port registers held since placement are released until the
+# tree is built. They already have the largest size of their family.
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_rx_capture.capture_q* [$inst getName]] || [string match u_core.u_passthrough.launch_q* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # NETLIST HELPERS
 proc um {value} {
   return [expr {round($value * $::dbu)}]
@@ -150,8 +159,10 @@ detailed_placement
 # RXCLK TRUNK
 # The receive clock enters at the west pad in the middle band. The root buffer sits at the core
 # edge beside the pad. A west tap feeds the capture registers and the aligner and FIFO write side,
-# and a trunk across the middle band feeds an east tap for the launch registers, the middle
-# stage and the txclk inverter. Repeaters stand at most 300 um apart.
+# and a trunk across the middle band feeds an east tap for the txclk inverter and the rest of the
+# east side. The launch registers and the middle stage beside them stand in one column along the
+# east edge and get a tap of their own, so that the tree builder balances them alone. Repeaters
+# stand at most 300 um apart.
 set rxclk_net [pad_p2c_net rxclk]
 set rxclk_sinks [loads_of $rxclk_net]
 lassign [location_of [lindex [$rxclk_net getITerms] 0]] - pad_y
@@ -167,6 +178,17 @@ foreach iterm $rxclk_sinks {
   }
 }
 
+set launch_sinks {}
+set other_sinks {}
+foreach iterm $east_sinks {
+  if {[regexp {^u_core\.u_passthrough\.(launch|middle)_q} [[$iterm getInst] getName]]} {
+    lappend launch_sinks $iterm
+  } else {
+    lappend other_sinks $iterm
+  }
+}
+set east_sinks $other_sinks
+
 set root [clock_buffer rxclk_root sg13g2_buf_16 [expr {$core_west + 10}] $rxclk_y $rxclk_net]
 lassign [centroid $west_sinks] west_x west_y
 lassign [centroid $east_sinks] east_x east_y
@@ -181,7 +203,9 @@ for {set index 1} {$index <= $repeaters} {incr index} {
   set trunk [clock_buffer rxclk_trunk$index sg13g2_buf_16 $x $rxclk_y $trunk]
 }
 dict set rxclk_taps rxclk_east [clock_buffer rxclk_east sg13g2_buf_16 $east_x $east_y $trunk]
-hang_sinks $rxclk_taps [dict create rxclk_west $west_sinks rxclk_east $east_sinks]
+lassign [centroid $launch_sinks] launch_x launch_y
+dict set rxclk_taps rxclk_launch [clock_buffer rxclk_launch sg13g2_buf_16 $launch_x $launch_y $trunk]
+hang_sinks $rxclk_taps [dict create rxclk_west $west_sinks rxclk_east $east_sinks rxclk_launch $launch_sinks]
 
 # CORE TRUNK
 # The core clock enters at the north pad, above the count macros. The trunk runs down the west
@@ -501,19 +525,20 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.05
 
 remove_strung_rebuffers $block
 
-repair_timing -hold -hold_margin 0.08
+repair_hold -hold_margin 0.08
 detailed_placement
 
 # Scan shift paths are timed only in the shift mode, so their hold is repaired there.
 read_sdc constraints/kultarr_fcm_shift.sdc
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.08
+repair_hold -hold_margin 0.08
 read_sdc constraints/kultarr_fcm_func.sdc
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_delay_chains $block
+check_port_registers $block
 
 write_db $::env(STAGE_OUT)
 

@@ -226,7 +226,7 @@ proc repair_round {block round} {
   upsize_slow_drivers $block
   repair_timing -setup -repair_tns 100 -setup_margin 0.15 -skip_buffer_removal -skip_buffering
   remove_strung_rebuffers $block
-  repair_timing -hold -hold_margin 0.05
+  repair_hold -hold_margin 0.05
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -268,6 +268,7 @@ proc repair_round {block round} {
   }
   route_again $block $nets "round $round, $changed new, resized or moved cells, [llength $nets] nets changed"
   check_delay_chains $block
+  check_port_registers $block
 }
 
 # ANTENNAS
@@ -329,6 +330,7 @@ set drc_report $reports/${round}_drc.rpt
 repair_round $block $round
 repair_routed_antennas $block $round
 check_delay_chains $block
+check_port_registers $block
 write_db $::env(STAGE_OUT)
 
 # A routed database with markers is kept for diagnosis under another name, and the stage fails.

@@ -34,6 +34,7 @@ if {$unconnected} {
   error "fill: $unconnected supply pins are unconnected"
 }
 check_delay_chains $block
+check_port_registers $block
 
 # FINAL VIEWS
 write_db $::env(STAGE_OUT)

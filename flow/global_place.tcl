@@ -119,6 +119,180 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 
+# LANE PLACEMENT
+# Every receive lane is laid out in one pattern at the same offset from its pad: the delay chain
+# and the capture register in signal order along an R0 row beside the pad's core-side pin. Every
+# launch register sits at the east core edge beside its pad, in the same orientation, with the
+# register that feeds it alongside. Left to the
+# placer, the wires between chain cells differed from lane to lane and set the capture spread.
+# The cells are fixed before global placement, so lanes differ only in their clock taps.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc pin_center_y {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc lane_row {y edge_x} {
+  set best NULL
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$row getOrient] ne "R0" || [$box xMin] > $edge_x || [$box xMax] < $edge_x} {
+      continue
+    }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc is_register {inst} {
+  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+# Timing-driven placement sizes a few port registers up for their fanout. Every lane gets the
+# strongest size of the register's family beforehand, so that the lanes stay alike. The sizes
+# share one width, so the drive is read from the name.
+proc equal_masters {insts} {
+  set family [regsub {_[0-9]+$} [[[lindex $insts 0] getMaster] getName] {}]
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${family}_\\d+\$" [$master getName]]} {
+        lappend sizes [$master getName]
+      }
+    }
+  }
+  set largest [[ord::get_db] findMaster [lindex [lsort -dictionary $sizes] end]]
+  foreach inst $insts {
+    if {[$inst getMaster] ne $largest && ![$inst swapMaster $largest]} {
+      error "global_place: [$inst getName] cannot take [$largest getName]"
+    }
+  }
+}
+
+proc fix_cell {inst x y} {
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# Receive lanes: pad, then single-load cells that must not be touched, then a register D pin.
+set lanes 0
+set lane_lengths {}
+set lane_cells {}
+foreach pad [$block getInsts] {
+  set p2c [$pad findITerm p2c]
+  if {$p2c eq "NULL" || [$p2c getNet] eq "NULL" || [[$p2c getBBox] xMax] > [$core xMin]} {
+    continue
+  }
+  set cells {}
+  set net [$p2c getNet]
+  while {[llength $cells] < 16} {
+    set loads {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lappend loads [$iterm getInst]
+        lappend pins [[$iterm getMTerm] getName]
+      }
+    }
+    if {[llength [lsort -unique $loads]] != 1} {
+      break
+    }
+    set inst [lindex $loads 0]
+    if {[is_register $inst]} {
+      if {$pins eq "D"} {
+        lappend cells $inst
+      }
+      break
+    }
+    if {![$inst isDoNotTouch]} {
+      break
+    }
+    lappend cells $inst
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+  }
+  if {[llength $cells] < 2 || ![is_register [lindex $cells end]]} {
+    continue
+  }
+
+  lappend lane_cells $cells
+}
+equal_masters [lmap cells $lane_cells {lindex $cells end}]
+foreach cells $lane_cells {
+  set p2c [[[lindex $cells 0] findITerm A] getNet]
+  set pad_pin NULL
+  foreach iterm [$p2c getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set pad_pin $iterm
+    }
+  }
+  set row [lane_row [pin_center_y $pad_pin] [$core xMin]]
+  set x [expr {[$core xMin] + $site_width}]
+  set y [[$row getBBox] yMin]
+  foreach inst $cells {
+    fix_cell $inst $x $y
+    set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
+  }
+  lappend lane_lengths [llength $cells]
+  incr lanes
+}
+if {$lanes != 18 || [llength [lsort -unique $lane_lengths]] != 1} {
+  error "global_place: found $lanes receive lanes with [lsort -unique $lane_lengths] cells, expected 18 alike"
+}
+puts "global_place: $lanes receive lanes of [lindex $lane_lengths 0] cells fixed beside their pads"
+
+# Transmit lanes: a register Q pin that drives an east pad directly.
+set launch_pins {}
+set launch_registers {}
+foreach pad [$block getInsts] {
+  set c2p [$pad findITerm c2p]
+  if {$c2p eq "NULL" || [$c2p getNet] eq "NULL" || [[$c2p getBBox] xMin] < [$core xMax]} {
+    continue
+  }
+  foreach iterm [[$c2p getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [is_register [$iterm getInst]]} {
+      lappend launch_pins $c2p
+      lappend launch_registers [$iterm getInst]
+    }
+  }
+}
+set launches [llength $launch_registers]
+if {$launches != 18} {
+  error "global_place: found $launches launch registers beside east pads, expected 18"
+}
+equal_masters $launch_registers
+
+foreach c2p $launch_pins driver $launch_registers {
+  set row [lane_row [pin_center_y $c2p] [$core xMax]]
+  set x [expr {[$core xMax] - [[$driver getMaster] getWidth]}]
+  fix_cell $driver $x [[$row getBBox] yMin]
+
+  # The register behind it goes alongside, since scan stitching makes it the launch register's
+  # successor in the chain.
+  set source NULL
+  foreach iterm [[[$driver findITerm D] getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [is_register [$iterm getInst]]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq "NULL"} {
+    error "global_place: no register drives [$driver getName]"
+  }
+  fix_cell $source [expr {$x - $site_width - [[$source getMaster] getWidth]}] [[$row getBBox] yMin]
+}
+puts "global_place: $launches launch registers fixed beside their pads"
+
 # EDGE STRIPS
 # Each receive lane (delay chain and capture register) is held in a strip along the west core edge
 # and each launch register, with the txclk inverter, along the east edge. Left free, the placer

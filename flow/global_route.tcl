@@ -36,7 +36,7 @@ set_false_path -to [get_ports {txd[*] txk[*]}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0.15
 remove_strung_rebuffers $block
-repair_timing -hold -hold_margin 0.08
+repair_hold -hold_margin 0.08
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_grt_congestion_repair.rpt
@@ -71,6 +71,7 @@ foreach inst $held {
   $inst setDoNotTouch 1
 }
 check_delay_chains $block
+check_port_registers $block
 
 write_db $::env(STAGE_OUT)
 

@@ -26,9 +26,17 @@ repair_design -slew_margin 10 -cap_margin 10
 legalize
 
 # TIMING REPAIR
+# The capture and launch registers keep their size in every lane. They are held only after design
+# repair, which buffers the reset net in front of them, and the clock tree stage releases them
+# while it joins their clock pins.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_core.u_passthrough.launch_q*} [$inst getName]] || [string match {u_core.u_rx_capture.capture_q*} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_hold -hold_margin 0.05
 legalize
 
 write_db $::env(STAGE_OUT)

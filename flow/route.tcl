@@ -10,6 +10,7 @@ detailed_route -droute_end_iter 64 \
   -output_drc $reports/11_route_drc.rpt -verbose 1
 
 check_delay_chains $block
+check_port_registers $block
 write_db $::env(STAGE_OUT)
 
 # A routed database with markers is kept for diagnosis under another name, and the stage fails.

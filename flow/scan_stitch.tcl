@@ -272,6 +272,36 @@ foreach chain {0 1 2 3} {
     error "scan_stitch: chain $chain has no registers"
   }
 
+  # A register that drives a pad is followed by the register that drives its D pin, which is
+  # placed beside it, so that every transmit pad net carries the same short scan branch.
+  set partners [dict create]
+  foreach inst $order {
+    set drives_pad 0
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[is_pad [$iterm getInst]]} {
+        set drives_pad 1
+      }
+    }
+    set driver [driver_of [[$inst findITerm D] getNet]]
+    if {$drives_pad && $driver ne "NULL" && [[$driver getInst] findITerm SCD] ne "NULL" \
+        && [lsearch -exact $order [$driver getInst]] >= 0} {
+      dict set partners [$driver getInst] $inst
+    }
+  }
+  set paired {}
+  foreach inst $order {
+    if {[dict exists $partners $inst]} {
+      continue
+    }
+    lappend paired $inst
+    dict for {partner launch} $partners {
+      if {$launch eq $inst} {
+        lappend paired $partner
+      }
+    }
+  }
+  set order $paired
+
   # Never end on a synchronizer's first stage, since its output must feed only the next stage,
   # nor on a register beside a pad.
   for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
