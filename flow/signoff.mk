@@ -1,18 +1,18 @@
 # SIGN-OFF
-# Rebuilds every stage that is out of date up to the final GDS, runs the sign-off command, then
-# each of the project's own checks on the same layout. A failing own check whose target name
-# stands as a key in signoff/pending is reported as open. The recipe fails if sign-off fails or
-# an unlisted own check fails.
+# Rebuilds every stage that is out of date up to the final GDS, runs the sign-off command, builds
+# the hand-off views, then runs each of the project's own checks on the same layout. A failing own
+# check whose target name stands as a key in signoff/pending is reported as open. The recipe fails
+# if sign-off fails, the views fail or an unlisted own check fails.
 SIGNOFF_OUT := build/signoff/kultarr_fcm
 SIGNOFF_LOGS := build/signoff/logs
 # The parts of check-own run one by one, so that each gets its own verdict and pending row.
-OWN_CHECKS := xcheck scan-shift lane-skew clock-report bench-terms64
+OWN_CHECKS := xcheck scan-shift lane-skew clock-report bench-terms64 top-layer view-check
 
 # The own checks are called through a variable of their own. A recipe line that names $$(MAKE)
 # itself would run under make -n, and this one starts the whole sign-off run.
 OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: signoff views
+.PHONY: signoff views pad-table
 
 signoff: $(BUILD)/final.gds
 	mkdir -p $(SIGNOFF_LOGS)
@@ -23,6 +23,12 @@ signoff: $(BUILD)/final.gds
 	spef_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef; \
 	[ -f $$spef_slow ] || spef_slow=; \
 	[ -f $$spef_fast ] || spef_fast=; \
+	if $(OWN_MAKE) views > $(SIGNOFF_LOGS)/views.log 2>&1; then \
+	  echo "PASS  views" >> $(SIGNOFF_LOGS)/own.txt; \
+	else \
+	  echo "FAIL  views, see $(SIGNOFF_LOGS)/views.log" >> $(SIGNOFF_LOGS)/own.txt; \
+	  status=1; \
+	fi; \
 	for check in $(OWN_CHECKS); do \
 	  if $(OWN_MAKE) $$check CHECKS_SPEF_slow=$$spef_slow CHECKS_SPEF_fast=$$spef_fast \
 	      > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
@@ -45,22 +51,33 @@ signoff: $(BUILD)/final.gds
 # GDS, abstract LEF, netlist, SPEF and Liberty for each corner, and the constraints of both
 # modes. Each Liberty view is written in a session of its own, since a session that holds
 # several corners gives the fast view the slow corner's clock-to-output.
-VIEWS := build/views
+VIEWS ?= build/views
 VIEW_CORNERS := slow typ fast
+VIEW_FILES := kultarr_fcm.gds kultarr_fcm.lef kultarr_fcm.v kultarr_fcm_func.sdc kultarr_fcm_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),kultarr_fcm_$(corner).spef kultarr_fcm_$(corner).lib)
 
 views: $(BUILD)/final.gds flow/views.tcl $(SDC)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/kultarr_fcm.gds
-	cp $(SDC) $(VIEWS)/
 	VIEW=abstract VIEWS=$(VIEWS) STAGE_IN=$(BUILD)/final.odb $(OPENROAD) flow/views.tcl \
 	  2>&1 | tee $(VIEWS)/abstract.log
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW=liberty CORNER=$$corner VIEWS=$(VIEWS) STAGE_IN=$(BUILD)/final.odb $(OPENROAD) flow/views.tcl \
 	    2>&1 | tee $(VIEWS)/liberty_$$corner.log; \
 	done
-	for view in kultarr_fcm.gds kultarr_fcm.lef kultarr_fcm.v kultarr_fcm_func.sdc kultarr_fcm_shift.sdc \
-	    $(foreach corner,$(VIEW_CORNERS),kultarr_fcm_$(corner).spef kultarr_fcm_$(corner).lib); do \
+	for view in $(VIEW_FILES); do \
 	  test -s $(VIEWS)/$$view || { echo "views: $(VIEWS)/$$view is missing or empty"; exit 1; }; \
 	done
 	ls -l $(VIEWS)
+
+# PAD TABLE
+# The board's pad order per die edge, read from the routed database as a reStructuredText
+# fragment for the integration notes.
+PAD_TABLE_DB ?= $(BUILD)/final.odb
+PAD_TABLE_SOURCE ?= $(PAD_TABLE_DB) at commit $(shell git rev-parse --short HEAD)
+PAD_TABLE ?= build/pad_table/kultarr_fcm_pads.rst
+
+pad-table: $(PAD_TABLE_DB) scripts/pad_table.tcl
+	mkdir -p $(dir $(PAD_TABLE))
+	DATABASE=$(PAD_TABLE_DB) PAD_TABLE=$(PAD_TABLE) PAD_TABLE_SOURCE="$(PAD_TABLE_SOURCE)" $(OPENROAD) scripts/pad_table.tcl

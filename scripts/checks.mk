@@ -11,10 +11,10 @@ CHECKS_NETLISTS ?= build/flow/1_synth.v $(wildcard build/flow/final.v)
 CHECKS_SPEF_slow ?=
 CHECKS_SPEF_fast ?=
 
-.PHONY: check-own xcheck scan-shift lane-skew clock-report
-.PHONY: check-own-bad xcheck-bad scan-shift-bad lane-skew-bad clock-report-bad
+.PHONY: check-own xcheck scan-shift lane-skew clock-report top-layer
+.PHONY: check-own-bad xcheck-bad scan-shift-bad lane-skew-bad clock-report-bad top-layer-bad
 
-check-own: xcheck scan-shift lane-skew clock-report
+check-own: xcheck scan-shift lane-skew clock-report top-layer
 
 # FOUR-STATE RESET
 xcheck:
@@ -48,10 +48,20 @@ lane-skew clock-report:
 	  cat $(CHECKS)/$(subst -,_,$@)_$(corner).rpt;) \
 	exit $$status
 
+# SIGNAL LAYERS
+# Signals are routed on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry the grid and the bond
+# pads. The sign-off command does not measure this, so the routed database is read here.
+top-layer:
+	@test -f build/flow/final.odb || { echo "FAIL  build/flow/final.odb is missing"; exit 1; }
+	mkdir -p $(CHECKS)
+	DATABASE=build/flow/final.odb $(CHECKS_OPENROAD) scripts/check_top_layer.tcl > $(CHECKS)/top_layer.log 2>&1 \
+	  || { grep -v '^\[' $(CHECKS)/top_layer.log; exit 1; }
+	grep -v '^\[' $(CHECKS)/top_layer.log
+
 # BAD INPUTS
 # Each own check must fail on these. A target passes only when its check fails for the
 # planted reason.
-check-own-bad: xcheck-bad scan-shift-bad lane-skew-bad clock-report-bad
+check-own-bad: xcheck-bad scan-shift-bad lane-skew-bad clock-report-bad top-layer-bad
 
 # The txd[0] launch register of the synthesized netlist loses its reset and holds its own value.
 xcheck-bad:
@@ -82,3 +92,38 @@ clock-report-bad:
 	mkdir -p $(CHECKS)
 	! CORNER=slow DATABASE=build/flow/7_stitched.odb $(CHECKS_OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_report_bad.log 2>&1
 	grep 'FAIL  rxclk: no clock tree' $(CHECKS)/clock_report_bad.log
+
+# Two signal nets of the routed database gain TopMetal1 wiring and one port a pin off its pad.
+top-layer-bad:
+	@test -f build/flow/final.odb || { echo "FAIL  build/flow/final.odb is missing"; exit 1; }
+	mkdir -p $(CHECKS)
+	STAGE_IN=build/flow/final.odb STAGE_OUT=$(CHECKS)/raised_nets.odb $(CHECKS_OPENROAD) tests/cases/top_layer/raised_nets.tcl
+	! DATABASE=$(CHECKS)/raised_nets.odb $(CHECKS_OPENROAD) scripts/check_top_layer.tcl > $(CHECKS)/top_layer_bad.log 2>&1
+	grep 'FAIL  signal wiring above Metal5: 2 of' $(CHECKS)/top_layer_bad.log
+	grep 'FAIL  port pins above Metal5 off a bond pad: 1 of' $(CHECKS)/top_layer_bad.log
+
+# HAND-OFF VIEWS
+# Pins of the LEF, Liberty and netlist views, then a timing session per mode and corner on the
+# netlist, SPEF and SDC views.
+VIEW_CHECK_VIEWS ?= $(or $(VIEWS),build/views)
+
+.PHONY: view-check view-check-bad
+
+view-check:
+	mkdir -p $(CHECKS)
+	scripts/view_check.sh $(VIEW_CHECK_VIEWS) $(CHECKS)/view_check
+
+# The slow Liberty view names mosi spi_mosi, and the func SDC view names a port the chip lacks.
+VIEW_CHECK_BAD := $(CHECKS)/view_check_bad
+
+view-check-bad:
+	@test -d $(VIEW_CHECK_VIEWS) || { echo "FAIL  $(VIEW_CHECK_VIEWS) is missing, run make views first"; exit 1; }
+	rm -rf $(VIEW_CHECK_BAD)
+	mkdir -p $(VIEW_CHECK_BAD)/views
+	for view in $(VIEW_CHECK_VIEWS)/kultarr_fcm*; do ln -s $(abspath $(VIEW_CHECK_VIEWS))/$$(basename $$view) $(VIEW_CHECK_BAD)/views/; done
+	rm $(VIEW_CHECK_BAD)/views/kultarr_fcm_slow.lib $(VIEW_CHECK_BAD)/views/kultarr_fcm_func.sdc
+	sed -f tests/cases/view_check/renamed_pin.sed $(VIEW_CHECK_VIEWS)/kultarr_fcm_slow.lib > $(VIEW_CHECK_BAD)/views/kultarr_fcm_slow.lib
+	cat $(VIEW_CHECK_VIEWS)/kultarr_fcm_func.sdc tests/cases/view_check/missing_port.sdc > $(VIEW_CHECK_BAD)/views/kultarr_fcm_func.sdc
+	! scripts/view_check.sh $(VIEW_CHECK_BAD)/views $(VIEW_CHECK_BAD)/work > $(VIEW_CHECK_BAD)/view_check.log 2>&1
+	grep 'FAIL  liberty slow: .*spi_mosi' $(VIEW_CHECK_BAD)/view_check.log
+	grep -A1 'FAIL  func slow read_sdc' $(VIEW_CHECK_BAD)/view_check.log | grep spi_wp_n

@@ -1,0 +1,1 @@
+s/pin("mosi")/pin("spi_mosi")/
