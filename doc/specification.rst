@@ -688,7 +688,16 @@ Power
 * The IO supplies are joined by abutment in the pad ring.
 
 The chip is filled to the kit's density rules, and a seal ring is added to
-the GDS.
+the GDS. Metal fill on Metal1 to Metal5 keeps 1.0 um from every drawn shape
+of its layer, against the rule's minimum of 0.42 um. Sign-off extraction
+does not see fill, so the keep-out holds the error small: at 1.0 um the
+first routing track beside a wire (pitch 0.42 or 0.48 um) stays empty, and a
+floating piece couples to the wire at well under half of what a neighbouring
+route at minimum space does. A 400 um tile that would stay under 26% metal
+(the 800 um window rule is 25%) is filled with 0.7 um and then 0.42 um
+instead, as timing-aware fill does where the density rule leaves no choice.
+The fill log counts such tiles. TopMetal1 and TopMetal2 carry no signals
+and take the kit's own fill.
 
 Flow
 ----

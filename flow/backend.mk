@@ -42,8 +42,9 @@ $(BUILD)/13_fill.odb: flow/fill.tcl $(BACKEND_TCL) $(BUILD)/12_eco.odb
 
 # GDS
 # The layout is streamed from the DEF with the platform's layer map. The kit's seal ring goes
-# around the die and the kit's metal fill inside it. Our own Activ and GatPoly fill goes wherever
-# no cell lies, and a second metal fill into the 400 um tiles that are still short of metal.
+# around the die and the kit's TopMetal fill inside it. Our own Activ and GatPoly fill goes
+# wherever no cell lies, and our own Metal1 to Metal5 fill, which keeps 1.0 um from wires, into
+# the 400 um tiles that are short of metal.
 # Kit scripts run from the PDK itself.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -67,7 +68,7 @@ $(BUILD)/final.gds: flow/gds.py flow/device_fill.py flow/metal_fill.py $(BUILD)/
 	read die_x die_y <<< "$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD)/final.def)"; \
 	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(GDS_WORK)/streamed.gds \
 	  -rd width=$$die_y -rd height=$$die_x -rd output=$(GDS_WORK)/sealed.gds 2>&1 | tee $(GDS_WORK)/sealed.log
-	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(GDS_WORK)/filled.gds \
+	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(GDS_WORK)/filled.gds \
 	  $(GDS_WORK)/sealed.gds 2>&1 | tee $(GDS_WORK)/filled.log
 	klayout -zz -r flow/device_fill.py -rd input_file=$(GDS_WORK)/filled.gds -rd top=kultarr_fcm \
 	  -rd output_file=$(GDS_WORK)/device_filled.gds 2>&1 | tee $(GDS_WORK)/device_fill.log
