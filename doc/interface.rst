@@ -456,6 +456,55 @@ sweep ends is counted. During ``rst_n`` the transmit pins are driven low, and
 the pass-through delivers valid data from the third ``rxclk`` edge after the
 receive domain leaves reset.
 
+Leaving ``rst_n``
+~~~~~~~~~~~~~~~~~
+
+We number the rising edges of ``core_clk`` from ``rst_n`` rising at its pin,
+edge 1 being the first one after it. The core reset synchronizer has two
+flops, so the core leaves reset on edge 2. The clear sweep then writes one
+counter and flow address per edge, address 0 on edge 3 and address 511 on
+edge 514. The core is READY from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` edges after ``rst_n`` rises
+     - core
+     - counter or flow access decoded on the edge
+     - READY in a STATUS read decoded on the edge
+   * - 1 and 2
+     - held in reset by the synchronizer
+     - cannot occur
+     - cannot occur
+   * - 3 to 513
+     - clear sweep, addresses 0 to 510
+     - NOT_READY, data 0
+     - 0
+   * - 514
+     - clear sweep, address 511
+     - NOT_READY, data 0
+     - 1
+   * - 515 and later
+     - READY
+     - served, a counter reads 0 until a frame counts
+     - 1
+
+The bridge decodes a command on the fourth ``core_clk`` edge after the
+``sclk`` rising edge that samples its last address bit (read and read and
+clear) or its last data bit (write). Two of those edges are the request
+synchronizer. A counter or flow access is judged by the sweep state before
+its decode edge, so the first one served is decoded on edge 515, 514 core
+cycles (4.28 us) after edge 1. A STATUS read samples READY one edge after
+its decode, which is why READY reads 1 one edge before counter accesses are
+served. A host that has read READY as 1 can use the counter and flow spaces
+with its next command.
+
+No command can be decoded on edge 1 or 2, because it needs at least 24
+``sclk`` edges. The edge counts hold when ``rst_n`` rises, and the ``sclk``
+edge comes, outside the setup and hold window of a ``core_clk`` edge.
+Otherwise the first synchronizer flop may take the change one edge late, and
+the figures that follow move by that edge.
+
 Ordering where requests meet
 ----------------------------
 

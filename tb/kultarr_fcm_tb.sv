@@ -11,6 +11,9 @@ module kultarr_fcm_tb;
   localparam real CS_HIGH_MIN = 50.0;
   localparam real CHIP_RESET_MIN = 100.0;
   localparam int SWEEP_CYCLES = 512;
+  localparam int CORE_RELEASE_EDGES = 2;         // core reset synchronizer
+  localparam int DECODE_EDGES = 4;               // sclk edge ending a command to the core edge that decodes it
+  localparam int READY_EDGE = CORE_RELEASE_EDGES + SWEEP_CYCLES + 1;
   localparam int LATENCY_LIMIT = 38;
   localparam int FRAME_HALFWORDS = 18;
   localparam int OVERFLOW_FRAMES = 60;           // minimum frames of the overflow segment
@@ -419,6 +422,20 @@ module kultarr_fcm_tb;
     mosi = 1'b0;
     spi_busy = 1'b0;
   endtask
+
+  // time of the rising sclk edge that samples the last address bit
+  int sclk_rises = 0;
+  real address_end_time = 0.0;
+
+  always @(negedge cs_n)
+    sclk_rises = 0;
+
+  always @(posedge sclk)
+    if (!cs_n) begin
+      sclk_rises++;
+      if (sclk_rises == 24)
+        address_end_time = $realtime;
+    end
 
   task automatic spi_write(input logic [15:0] addr, input logic [31:0] data,
                            input int edges = 56, input real late_cs = -1.0);

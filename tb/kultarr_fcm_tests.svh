@@ -505,6 +505,55 @@ function automatic logic [15:0] first_flow(int check);
   return ADDR_FLOWS;
 endfunction
 
+// The read is the first transfer after rst_n. rst_n rises half a core_clk cycle from an edge,
+// and the last address bit is sampled half a cycle before the first of the DECODE_EDGES, so
+// the core edge that decodes the read is exact.
+task automatic read_after_reset(input logic [15:0] addr, input int decode_edge, output logic [7:0] status,
+                                output logic [31:0] data);
+  real first_edge;
+  real period;
+  real address_end;
+  rst_n = 1'b0;
+  #(CHIP_RESET_MIN);
+  @(negedge core_clk);
+  rst_n = 1'b1;
+  cleared.delete();
+  @(posedge core_clk);
+  first_edge = $realtime;
+  @(posedge core_clk);
+  period = $realtime - first_edge;
+  address_end = first_edge + (decode_edge - DECODE_EDGES) * period - period / 2.0;
+  #(address_end - (CS_LEAD + 23.0 * 2.0 * SCLK_HALF) - $realtime);
+  spi_read(OP_READ, addr, status, data);
+  if (address_end_time - address_end > 0.5 || address_end - address_end_time > 0.5)
+    fail($sformatf("the read meant for core edge %0d ended its address at %0.3f ns, not %0.3f ns",
+                   decode_edge, address_end_time, address_end));
+endtask
+
+// A counter read decoded one edge before READY_EDGE is refused and one decoded on it is served.
+// A STATUS read samples READY one edge after its decode, so it shows READY one edge earlier.
+task automatic check_reset_exit();
+  logic [7:0] status;
+  logic [31:0] data;
+  read_after_reset(ADDR_COUNTERS, READY_EDGE - 1, status, data);
+  if (status != STATUS_NOT_READY || data != 0)
+    fail($sformatf("counter read decoded on core edge %0d after rst_n gave %02h/%08h, expected %02h/0",
+                   READY_EDGE - 1, status, data, STATUS_NOT_READY));
+  read_after_reset(ADDR_COUNTERS, READY_EDGE, status, data);
+  if (status != STATUS_OK || data != 0)
+    fail($sformatf("counter read decoded on core edge %0d after rst_n gave %02h/%08h, expected %02h/0",
+                   READY_EDGE, status, data, STATUS_OK));
+  read_after_reset(ADDR_STATUS, READY_EDGE - 2, status, data);
+  if (status != STATUS_OK || data[0] != 1'b0)
+    fail($sformatf("STATUS read decoded on core edge %0d after rst_n gave %02h/%08h, expected READY 0",
+                   READY_EDGE - 2, status, data));
+  read_after_reset(ADDR_STATUS, READY_EDGE - 1, status, data);
+  if (status != STATUS_OK || data[0] != 1'b1)
+    fail($sformatf("STATUS read decoded on core edge %0d after rst_n gave %02h/%08h, expected READY 1",
+                   READY_EDGE - 1, status, data));
+  note($sformatf("counter reads served from core edge %0d after rst_n rises", READY_EDGE));
+endtask
+
 task automatic test_resets();
   logic [7:0] status;
   logic [31:0] data;
@@ -652,6 +701,9 @@ task automatic test_resets();
   play_wait(8);
   core_cycles(100);
   run_check(8);
+
+  // rst_n exit, edge by edge
+  check_reset_exit();
 endtask
 
 // RESET LENGTHS
