@@ -6,7 +6,7 @@
 SIGNOFF_OUT := build/signoff/kultarr_fcm
 SIGNOFF_LOGS := build/signoff/logs
 # The parts of check-own run one by one, so that each gets its own verdict and pending row.
-OWN_CHECKS := xcheck scan-shift lane-skew clock-report bench-terms64 top-layer view-check
+OWN_CHECKS := xcheck scan-shift lane-skew clock-report bench-terms64 top-layer passthrough-sdf view-check
 
 # The own checks are called through a variable of their own. A recipe line that names $$(MAKE)
 # itself would run under make -n, and this one starts the whole sign-off run.

@@ -127,3 +127,31 @@ view-check-bad:
 	! scripts/view_check.sh $(VIEW_CHECK_BAD)/views $(VIEW_CHECK_BAD)/work > $(VIEW_CHECK_BAD)/view_check.log 2>&1
 	grep 'FAIL  liberty slow: .*spi_mosi' $(VIEW_CHECK_BAD)/view_check.log
 	grep -A1 'FAIL  func slow read_sdc' $(VIEW_CHECK_BAD)/view_check.log | grep spi_wp_n
+
+# PASS-THROUGH WITH SDF DELAYS
+# The netlist written beside the database, with SDF from the extracted parasitics of each corner.
+PASSTHROUGH := build/passthrough_sdf
+PASSTHROUGH_NETLIST ?= $(basename $(CHECKS_DB)).v
+PASSTHROUGH_RUN = DATABASE=$(CHECKS_DB) SPEF_slow=$(CHECKS_SPEF_slow) SPEF_fast=$(CHECKS_SPEF_fast) \
+  PASSTHROUGH_OUT=$(PASSTHROUGH)
+
+.PHONY: passthrough-sdf passthrough-sdf-bad
+
+passthrough-sdf:
+	@test -n "$(CHECKS_DB)" || { echo "FAIL  no database under build/flow"; exit 1; }
+	mkdir -p $(PASSTHROUGH)
+	status=0; \
+	$(PASSTHROUGH_RUN) NETLIST=$(PASSTHROUGH_NETLIST) scripts/passthrough_sdf.sh \
+	  > $(PASSTHROUGH)/passthrough_sdf.log 2>&1 || status=1; \
+	cat $(PASSTHROUGH)/passthrough_sdf.log; \
+	exit $$status
+
+# Lane txd[5] of the netlist gets a second launch register, one rxclk cycle more than the others.
+passthrough-sdf-bad:
+	@test -f "$(PASSTHROUGH_NETLIST)" || { echo "FAIL  $(PASSTHROUGH_NETLIST) is missing"; exit 1; }
+	mkdir -p $(PASSTHROUGH)
+	sed -f tests/cases/passthrough_sdf/extra_launch_stage.sed $(PASSTHROUGH_NETLIST) > $(PASSTHROUGH)/extra_launch_stage.v
+	grep -q 'extra_launch_stage5' $(PASSTHROUGH)/extra_launch_stage.v
+	! $(PASSTHROUGH_RUN) NETLIST=$(PASSTHROUGH)/extra_launch_stage.v PASSTHROUGH_WORDS=100 scripts/passthrough_sdf.sh \
+	  > $(PASSTHROUGH)/passthrough_sdf_bad.log 2>&1
+	grep 'lane txd\[5\] latency 3.5 rxclk cycles, not 2.5' $(PASSTHROUGH)/passthrough_sdf_bad.log
