@@ -155,3 +155,11 @@ passthrough-sdf-bad:
 	! $(PASSTHROUGH_RUN) NETLIST=$(PASSTHROUGH)/extra_launch_stage.v PASSTHROUGH_WORDS=100 scripts/passthrough_sdf.sh \
 	  > $(PASSTHROUGH)/passthrough_sdf_bad.log 2>&1
 	grep 'lane txd\[5\] latency 3.5 rxclk cycles, not 2.5' $(PASSTHROUGH)/passthrough_sdf_bad.log
+
+# STRICTER ANTENNA READING
+# A measurement, not a check: the kit's antenna deck with diodes credited only where they are
+# joined, on the final GDS. It takes about 50 minutes on one core.
+.PHONY: antenna-strict
+
+antenna-strict:
+	scripts/antenna_strict.sh build/flow/final.gds $(CHECKS)/antenna_strict
