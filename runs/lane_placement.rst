@@ -69,3 +69,30 @@ the ECO. What is left of each spread is the difference between the rising
 and the falling edge of the pads and the chain, which is the same in every
 lane, and the clock arrival at the port registers (0.028 ns at the capture
 registers).
+
+Routed figures
+--------------
+
+The release run l14 (``make signoff`` in a clean clone of commit a348f6b)
+measured the routed chip with the sign-off command's extracted parasitics
+(``runs/lane_skew_l14.txt``), against run l12 on the same RTL (ns):
+
+==============================================  =========  =========  =======
+figure                                          l12        l14        limit
+==============================================  =========  =========  =======
+receive spread, slow, both edges                0.484      0.120      0.5
+receive spread, fast, both edges                0.132      0.026      0.5
+transmit spread at the pins, slow               0.593      0.312      0.8
+transmit spread at the pins, fast               0.469      0.367      0.8
+transmit valid before txclk, slow               8.701      8.937      3.0
+transmit valid after txclk, slow                8.124      8.231      1.5
+setup WNS, slow (sign-off)                      +0.531     +0.267     0
+hold WNS, fast (sign-off)                       +0.082     +0.073     0
+==============================================  =========  =========  =======
+
+Over rising edges alone the transmit pins now lie within 0.038 ns at the
+slow corner and 0.011 ns at the fast one; what is left of each transmit
+spread is the output pad's difference between its rising and falling edge.
+The fixed lanes cost setup margin elsewhere: the worst path at the slow
+corner is now ``u_core.u_spi_bridge.address_q[1]`` to a matcher term
+register, 0.264 ns short of l12's worst.
