@@ -20,3 +20,5 @@ l09,17533c7,12_eco1,0.281,0.000,0.065,,0,,ECO round 1 on the route of l07; 670 c
 l10,ac819dc,signoff,0.345,0.000,0.071,0,0,763640,clean clone; rows from l06 in pending failed as stale; one slew miss on a NAND3 without a larger size
 l11,455a3f5,signoff,0.531,0.000,0.082,0,0,763610,ECO and later stages on l10's route; layout checks pass; a net name beginning with a digit stopped the netlist checks
 l12,b1aee4d,signoff,0.531,0.000,0.082,0,0,763610,make signoff from a clean clone of 5e47e5e with the ECO script of b1aee4d; SIGNOFF OPEN (routing top_layer only); own checks pass
+l13,f61f618,record,0.267,0.000,0.073,0,,763276,every stage rebuilt with the lanes placed by construction; sign-off bench to goals checks with --record; receive spread 0.120 slow
+l14,a348f6b,signoff,0.267,0.000,0.073,0,0,763276,release 1.0: make signoff from a clean clone beside the locked limits; SIGNOFF PASS with 30 checks; every own check passes
