@@ -44,7 +44,7 @@ frozen RTL. `runs/runs.csv` holds every run.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| logic cells (planned about 30,000, ceiling 60,000) | 32 to 64 terms nearest 30,000 | 29,835 at trial synthesis with 46 terms; 39,809 cells in the synthesized netlist with its buffers | trial synthesis; l14 | met |
+| logic cells (planned about 30,000, ceiling 60,000) | 32 to 64 terms nearest 30,000 | 29,835 at trial synthesis with 46 terms; 30,994 logic cells (39,809 with buffers) in the synthesized netlist | trial synthesis; l14 | met |
 | count latency, back-to-back minimum frames | at most 38 core cycles | 28 (46 terms), 37 (64 terms) | l14 sign-off goals; l14 `make bench-terms64` | met |
 | pass-through latency, pin to pin, RTL | constant, at most 4 rxclk cycles | 2.5 cycles (47.06 ns) for each of 94,909 half-words, pads without delay | l14 sign-off bench | met |
 | pass-through latency on the final netlist with SDF delays | constant, at most 4 rxclk cycles | 2.5 rxclk cycles on all 18 lanes for 3,000 half-words per corner (750 each at the early and the late end of the board window, in its middle and mixed); smallest transmit margins 6.634 ns before and 7.391 ns after txclk slow, 6.561 and 7.414 ns fast | l14 `make passthrough-sdf` | met |
@@ -89,9 +89,10 @@ Closed:
 - Every own check on the same layout: four-state simulation, scan shift
   through all four chains, per-lane skew, clock insertion and skew, the
   64-term bench, signal layers above Metal5, the pass-through bench with SDF
-  delays, and the hand-off views against each other. Each was seen to fail
-  on its bad input (`make check-own-bad`, `view-check-bad`,
-  `passthrough-sdf-bad`).
+  delays, and the hand-off views against each other. Each of them but the
+  64-term bench has a bad input on which it must fail (`make
+  check-own-bad`, `view-check-bad`, `passthrough-sdf-bad`); those were run
+  when each check was written, not in run l14.
 - The receive lanes and transmit launch registers are placed by
   construction (`flow/global_place.tcl`, `runs/lane_placement.rst`).
 - Metal fill keeps 1.0 um from signal wires, 0.7 and then 0.42 um only in
@@ -115,11 +116,12 @@ Weaknesses and checks not run:
 - The stricter antenna reading of the final GDS (`make antenna-strict`, run
   on the GDS of run l13, whose stages l14 repeated with the same figures;
   the two GDS files differ in bytes and were not compared shape by shape)
-  finds a gate inside the
-  flow-tag SRAM at a cumulative ratio of 234 and a scan flop input at 200,
-  against the kit's 200 (`runs/antenna_strict_l13.txt`). The sign-off
-  command's antenna check passes, since the SRAM abstract carries no antenna
-  values. A diode on that SRAM input was not added in this release.
+  finds a gate inside the flow-tag SRAM at a cumulative ratio of 234 and a
+  scan flop input at 200, against the kit's 200
+  (`runs/antenna_strict_l13.txt`). The first is also above the 220 that the
+  sign-off command's closing notes let stand. The sign-off command's
+  antenna check passes, since the SRAM abstract carries no antenna values.
+  A diode on that SRAM input was not added in this release.
 - Four mutants survive: two of the 30 over all modules (an inverted bit of
   the SPI opcode register that toggles back before every edge that decodes
   it, and a delay-chain NAND4 input that changes only delay) and two of the
