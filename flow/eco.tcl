@@ -106,6 +106,11 @@ proc route_again {block nets label {incremental 1}} {
 # a slew or capacitance miss, or that slews over 0.3 ns on a path short of 0.05 ns of setup, is
 # sized up by one step on the extracted figures. A driver of a miss that has no larger size
 # (a NAND3 drove 0.24 pF) gets a buffer beside it for all its loads.
+# Clock sinks keep the size and place that the tree was built for. In run l15 this step sized
+# 120 flops up (sdfrbpq_1 to _2, with a larger CLK pin), and two of them on the leaf net of
+# term 16, one moved 14 um by legalization, took its clock slew at the typical corner from
+# about 130 to 154 ps, against sign-off's 150. A flop that drives a miss gets a buffer on its
+# output instead, and repair_timing sees the flops as dont_touch (see repair_round).
 proc next_size {master_name} {
   if {![regexp {^(sg13g2_.+)_(\d+)$} $master_name -> family size]} {
     return ""
@@ -122,6 +127,15 @@ proc next_size {master_name} {
   return ""
 }
 
+proc clock_sink {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^(CLK|GATE|GATE_N)$} [[$iterm getMTerm] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc upsize_slow_drivers {block} {
   set candidates [dict create]
   set missing [dict create]
@@ -131,7 +145,7 @@ proc upsize_slow_drivers {block} {
       continue
     }
     set name [$inst getName]
-    if {[regexp {^(clkbuf_|core_|rxclk_|sclk_)|_delay|_clock_} $name]} {
+    if {[regexp {^(clkbuf_|core_|rxclk_|sclk_)|_delay|_clock_} $name] || [clock_sink $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -178,7 +192,7 @@ proc upsize_slow_drivers {block} {
       set name [get_full_name [get_cells -of_objects $pin]]
       set inst [$block findInst $name]
       if {$inst ne "NULL" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] \
-          && ![regexp {^(clkbuf_|core_|rxclk_|sclk_)|_delay|_clock_} $name]} {
+          && ![regexp {^(clkbuf_|core_|rxclk_|sclk_)|_delay|_clock_} $name] && ![clock_sink $inst]} {
         dict set candidates $name 1
       }
     }
@@ -187,7 +201,7 @@ proc upsize_slow_drivers {block} {
   set buffered 0
   foreach name [dict keys $candidates] {
     set inst [$block findInst $name]
-    set larger [next_size [[$inst getMaster] getName]]
+    set larger [expr {[clock_sink $inst] ? "" : [next_size [[$inst getMaster] getName]]}]
     if {$larger ne ""} {
       replace_cell $name $larger
       incr sized
@@ -270,9 +284,19 @@ proc repair_round {block round} {
 
   global_route -start_incremental
   upsize_slow_drivers $block
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch] && [clock_sink $inst]} {
+      $inst setDoNotTouch 1
+      lappend sinks $inst
+    }
+  }
   repair_timing -setup -repair_tns 100 -setup_margin 0.15 -skip_buffer_removal -skip_buffering
   remove_strung_rebuffers $block
   repair_hold -hold_margin 0.05
+  foreach inst $sinks {
+    $inst setDoNotTouch 0
+  }
 
   set fresh_cells {}
   foreach inst [$block getInsts] {
@@ -418,3 +442,15 @@ read_sdc constraints/kultarr_fcm_func.sdc
 load_extracted_parasitics [file rootname $::env(STAGE_OUT)]
 report_corners $round
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# CLOCK SINK SLEW
+# Sign-off judges clock pins at the typical corner, which the flow does not load. The worst
+# clock pins at the slow corner are listed for reading; in run l15 a pin at 0.197 ns here read
+# 154 ps at the typical corner.
+set sink_slews {}
+foreach pin [all_registers -clock_pins] {
+  lappend sink_slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+foreach row [lrange [lsort -real -decreasing -index 0 $sink_slews] 0 4] {
+  puts [format "eco: clock pin slew %.3f ns at the slow corner, %s" {*}$row]
+}
