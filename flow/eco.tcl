@@ -106,11 +106,14 @@ proc route_again {block nets label {incremental 1}} {
 # a slew or capacitance miss, or that slews over 0.3 ns on a path short of 0.05 ns of setup, is
 # sized up by one step on the extracted figures. A driver of a miss that has no larger size
 # (a NAND3 drove 0.24 pF) gets a buffer beside it for all its loads.
-# Clock sinks keep the size and place that the tree was built for. In run l15 this step sized
-# 120 flops up (sdfrbpq_1 to _2, with a larger CLK pin), and two of them on the leaf net of
-# term 16, one moved 14 um by legalization, took its clock slew at the typical corner from
-# about 130 to 154 ps, against sign-off's 150. A flop that drives a miss gets a buffer on its
-# output instead, and repair_timing sees the flops as dont_touch (see repair_round).
+# Clock sinks keep the size and place that the tree was built for. In run l15 the two rounds
+# sized 120 flops up (sdfrbpq_1 to _2, with a larger CLK pin), and two of them on the leaf net
+# of term 16, one moved 14 um by legalization, took its clock slew at the typical corner from
+# about 130 to 154 ps, against sign-off's 150. A flop whose output slews over 1.0 ns or drives
+# a miss gets a buffer on its output instead, and repair_timing and repair_hold see the flops
+# as dont_touch (see repair_round). The drivers of misses and of near-critical paths are
+# mapped from the timer's names to the database's, which escapes brackets: looked up by the
+# timer's name, no register among them had been found before.
 proc next_size {master_name} {
   if {![regexp {^(sg13g2_.+)_(\d+)$} $master_name -> family size]} {
     return ""
@@ -137,6 +140,7 @@ proc clock_sink {inst} {
 }
 
 proc upsize_slow_drivers {block} {
+  # Both dictionaries are keyed by the database's instance name, which escapes brackets.
   set candidates [dict create]
   set missing [dict create]
   foreach inst [$block getInsts] {
@@ -145,7 +149,7 @@ proc upsize_slow_drivers {block} {
       continue
     }
     set name [$inst getName]
-    if {[regexp {^(clkbuf_|core_|rxclk_|sclk_)|_delay|_clock_} $name] || [clock_sink $inst]} {
+    if {[regexp {^(clkbuf_|core_|rxclk_|sclk_)|_delay|_clock_} $name]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -155,6 +159,9 @@ proc upsize_slow_drivers {block} {
       set pin [get_pins -quiet "$name/[[$iterm getMTerm] getName]"]
       if {[llength $pin] && [get_property $pin slew_max] > 1.0} {
         dict set candidates $name 1
+        if {[clock_sink $inst]} {
+          dict set missing $name [get_full_name $pin]
+        }
       }
     }
   }
@@ -162,23 +169,26 @@ proc upsize_slow_drivers {block} {
     report_check_types -max_slew -max_capacitance -violators
   }
   foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
       continue
     }
-    set pin [get_pins -quiet $name]
-    if {![llength $pin] || [string match *_pad* $name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin] || [string match *_pad* $pin_name]} {
       continue
     }
     if {[get_property $pin direction] ne "output"} {
       set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     }
     foreach driver $pin {
-      set cell [get_full_name [get_cells -of_objects $driver]]
-      set inst [$block findInst $cell]
-      if {$inst ne "NULL" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] \
-          && ![regexp {^(clkbuf_|core_|rxclk_|sclk_)|_delay|_clock_} $cell]} {
-        dict set candidates $cell 1
-        dict set missing $cell [get_full_name $driver]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set name [$inst getName]
+      if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] \
+          && ![regexp {^(clkbuf_|core_|rxclk_|sclk_)|_delay|_clock_} $name]} {
+        dict set candidates $name 1
+        dict set missing $name [get_full_name $driver]
       }
     }
   }
@@ -189,9 +199,12 @@ proc upsize_slow_drivers {block} {
       if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.3} {
         continue
       }
-      set name [get_full_name [get_cells -of_objects $pin]]
-      set inst [$block findInst $name]
-      if {$inst ne "NULL" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] \
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set name [$inst getName]
+      if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] \
           && ![regexp {^(clkbuf_|core_|rxclk_|sclk_)|_delay|_clock_} $name] && ![clock_sink $inst]} {
         dict set candidates $name 1
       }
@@ -199,6 +212,8 @@ proc upsize_slow_drivers {block} {
   }
   set sized 0
   set buffered 0
+  set held 0
+  set dbu [$block getDbUnitsPerMicron]
   foreach name [dict keys $candidates] {
     set inst [$block findInst $name]
     set larger [expr {[clock_sink $inst] ? "" : [next_size [[$inst getMaster] getName]]}]
@@ -206,22 +221,26 @@ proc upsize_slow_drivers {block} {
       replace_cell $name $larger
       incr sized
     } elseif {[dict exists $missing $name]} {
-      set driver [dict get $missing $name]
-      set net [get_full_name [get_nets -of_objects [get_pins $driver]]]
+      set driver [get_pins [dict get $missing $name]]
+      set net [get_nets -of_objects $driver]
+      if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+        incr held
+        continue
+      }
       set loads {}
-      foreach load [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+      foreach load [get_pins -of_objects $net -filter "direction==input"] {
         lappend loads [get_full_name $load]
       }
       lassign [$inst getLocation] x y
-      set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
+      # insert_buffer appends a number to both names.
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_drive_${::round}_$buffered -net_name eco_drive_${::round}_${buffered}_out
+        -buffer_name eco_drive_${::round}_${buffered}_ -net_name eco_drive_${::round}_${buffered}_out_
       incr buffered
     }
   }
   puts "eco: $slow cells slew over 1.0 ns or drive a slew or capacitance miss, [expr {[dict size $candidates] - $slow}] more on paths short of\
-    0.05 ns, $sized sized up, $buffered with no larger size buffered"
+    0.05 ns, $sized sized up, $buffered flops or cells with no larger size buffered, $held left on dont_touch nets"
 }
 
 # DECAP ROOM
