@@ -799,7 +799,8 @@ IR check, fed at the pads, judges the drop.
 The capacitance of a decap cell is that of its transistors, from an AC
 analysis (1 MHz, 1.2 V, typical models) of the cell's SPICE netlist in the
 PDK, since the Liberty files give none: 35.5 fF for sg13g2_decap_8 and
-17.9 fF for sg13g2_decap_4. In run l15 the routing stage placed the
+17.9 fF for sg13g2_decap_4. In runs l15 and l16 (release 1.1), whose
+stages up to detailed routing are the same, the routing stage placed the
 following.
 
 ==============================  =========  =========  ===========
@@ -812,10 +813,11 @@ elsewhere                       22,480     10,733     990.2 pF
 total                           27,360     12,237     1,190.3 pF
 ==============================  =========  =========  ===========
 
-Flops that repair sizes up in the ECO rounds need more room than the gaps
-between decap cells, so each round removes the decap cells closer to a new
-or resized cell than its own width. In run l15 the two rounds removed
-2,349 and 173 decap cells (72.1 and 5.4 pF), which leaves 1,112.8 pF. The
+Cells that the ECO rounds add or size up can need more room than the gaps
+between decap cells (a scan flop takes 36 sites), so each round removes the
+decap cells closer to a new or resized cell than its own width. In run l16
+the two rounds removed 1,958 and 110 decap cells (60.1 and 3.3 pF), which
+leaves 1,126.9 pF. The
 decap cells are left out of final.v, as the fill cells are, and stay in
 the DEF, the database and the GDS.
 
@@ -872,3 +874,16 @@ The two share their delay tables, but 0.1.4 gives each input pin a range of
 capacitance that holds the older single figure (on 408 of 412 pin edges), so
 the late load is larger at the slow corner and the early load smaller at the
 fast one. Closing on 0.1.4 leaves margin on 0.1.3. The SDC is one file per mode, arranged by clock and interface.
+
+The two ECO rounds repair on the extraction of the stage before them. They
+size slow logic cells up by one step, but leave flops, latches and clock
+gates at the size and place for which the clock trees were built: a flop
+whose output slews over 1.0 ns at the slow corner, or that drives a slew or
+capacitance miss, gets a sg13g2_buf_8 beside it for all its loads, and the
+resizer's timing and hold repair treat the flops as dont_touch. In run l15
+the rounds had sized 120 flops up, to a larger clock pin, and two of them
+on one leaf net of the matcher's gated term clocks took that net's clock
+slew at the typical corner to 154.36 ps, over the sign-off limit of 150 ps.
+The flow times only the slow and fast corners, so the typical corner's
+clock slew is judged by the sign-off command alone; each round lists the
+five worst clock pin slews at the slow corner in its log.

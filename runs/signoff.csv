@@ -5,17 +5,17 @@ kultarr_fcm,bench_passthrough_latency_cycles,2.5
 kultarr_fcm,bench_passthrough_latency_ns,47.06
 kultarr_fcm,bench_traffic_end_ns,238687
 kultarr_fcm,bench_traffic_start_ns,157386
-kultarr_fcm,cell_area_um2,782043
+kultarr_fcm,cell_area_um2,784784
 kultarr_fcm,core_area_um2,2.75376e+06
 kultarr_fcm,die_area_um2,5.86432e+06
 kultarr_fcm,excepted_endpoints,17130
 kultarr_fcm,exceptions,35
-kultarr_fcm,hold_slack_ns,0.084245
+kultarr_fcm,hold_slack_ns,0.078253
 kultarr_fcm,max_delays_ns,58.3333
 kultarr_fcm,multicycles,3
 kultarr_fcm,period_ns,8.3333
-kultarr_fcm,power_mw,64.7959
-kultarr_fcm,setup_slack_ns,0.876586
+kultarr_fcm,power_mw,64.7688
+kultarr_fcm,setup_slack_ns,0.891509
 kultarr_fcm,synth_cells,39809
 kultarr_fcm,timed_endpoints,35138
-kultarr_fcm,wire_length_um,3.72535e+06
+kultarr_fcm,wire_length_um,3.73332e+06

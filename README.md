@@ -13,7 +13,7 @@ level, `kultarr_fcm`, pad ring included.
 
 ![Kultarr-FCM placement by unit](doc/kultarr_fcm.png)
 
-The picture shows the final database of run l15 (`make picture`) with the
+The picture shows the final database of run l16, release 1.1 (`make picture`), with the
 grid and the wires left out: the pad ring (grey), the SRAM macros (blue),
 the counter macros in the north band and the flow-table macros in the south
 band. Registers are coloured by unit: matcher orange, counter engine red,
@@ -192,35 +192,29 @@ Closed:
 - Metal fill keeps 1.0 um from signal wires, 0.7 and then 0.42 um only in
   tiles that would miss the density rules (`runs/metal_fill.rst`).
 - The core's reset exit is fixed in the interface and checked at the pins.
-- On main, for release 1.1: the SRAM input diodes and the antenna repair
-  margins, decap before detailed routing, the spare cells, the term write
-  multicycle with its proof, the flow's closure on the kit's 0.1.4 Liberty,
-  the runt counter carry test, the mutant equivalence proofs, and the own
+- Release 1.1 (commit f6d60c0): the SRAM input diodes and the antenna
+  repair margins, decap before detailed routing, the spare cells, the term
+  write multicycle with its proof, the flow's closure on the kit's 0.1.4
+  Liberty, the runt counter carry test, the mutant equivalence proofs, ECO
+  rounds that leave the clock sinks as the trees were built, and the own
   checks `antenna-strict`, `view-check-kit`, `fill-timing`,
   `term-write-proof`, `bench` and `equivalence` in `make signoff`, each
-  seen to fail on its bad input when it was written. In run l15 every own
-  check passed.
+  seen to fail on its bad input when it was written. Run l16 signed it off
+  from a clean clone with every own check passing.
 
 Open:
 
-- Release 1.1 is not released. Its development run l15 ended in SIGNOFF
-  FAIL on one item, the clock slew at the typical corner (see the release
-  1.1 section), so the release run from a clean clone has not been made.
-- `signoff/pending` holds no row: the clock slew miss of run l15 is a fault
-  of the flow to be fixed, not an item to defer.
+- `signoff/pending` holds no row, and no target of the specification is
+  unmet.
 
 Weaknesses and checks not run:
 
-- In run l15 the clock pin of the scan flop
-  `u_core.u_matcher.g_term[16].enable_q` read 154.36 ps of slew at the
-  typical corner against the limit of 150 ps. Its leaf net, driven by a
-  sg13g2_buf_16, spans about 200 by 160 um and has eight pins, two of them
-  antenna diodes, and the first ECO round sized the flop up and moved it
-  14 um further out. The other flop that the round sized up on the same net,
-  `and_next_q`, reads 150.63 ps, the next clock pin of the chip 131.18 ps
-  (views of l15 at the typical corner). The flow times only the slow and
-  fast corners, and its ECO rounds never size or split clock nets. This is
-  not fixed yet.
+- The flow times only the slow and fast corners. The clock slew at the
+  typical corner is judged by the sign-off command alone: in run l16 the
+  worst clock pin, on the leaf net of term 16's gated clock, reads 137.75
+  ps against 150 ps. Each ECO round lists the five worst clock pin slews at
+  the slow corner in its log. In development run l15, before the ECO
+  rounds stopped sizing flops, the same pin read 154.36 ps.
 - The rxclk skew at the slow corner rose from 0.314 ns (l14) to 0.448 ns
   (l15) against 0.5 ns, with six spare flops on the rxclk tree, and the
   core skew is 0.519 ns against 0.6 ns (`make clock-report` on the
