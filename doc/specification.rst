@@ -842,7 +842,9 @@ GDS into a copy of the routed database as wires of a grounded net, which is
 the pessimistic reading, extracts both copies with the sign-off rules and
 fails on a negative slack with fill. On the release 1.0 layout the fill
 took 0.064 ns from the worst slow-corner setup slack and 0.003 ns from the
-worst fast-corner hold slack.
+worst fast-corner hold slack. On release 1.1 (run l16) it took 0.038 ns
+from the setup slack (+0.853 ns with fill) and added 0.009 ns to the hold
+slack (+0.087 ns), for 4.05% more wire capacitance.
 
 Flow
 ----

@@ -23,3 +23,4 @@ l12,b1aee4d,signoff,0.531,0.000,0.082,0,0,763610,make signoff from a clean clone
 l13,f61f618,record,0.267,0.000,0.073,0,,763276,every stage rebuilt with the lanes placed by construction; sign-off bench to goals checks with --record; receive spread 0.120 slow
 l14,a348f6b,signoff,0.267,0.000,0.073,0,0,763276,release 1.0: make signoff from a clean clone beside the locked limits; SIGNOFF PASS with 30 checks; every own check passes
 l15,d21dd45,signoff,0.877,0.000,0.084,0,0,782043,release 1.1 development run: make signoff --record; stages to detailed route at 2f78d22; SIGNOFF FAIL on one clock pin slew at typ (154.36 ps); every own check passes
+l16,f6d60c0,signoff,0.892,0.000,0.078,0,0,784784,release 1.1: make signoff --record from a clean clone beside the locked limits; SIGNOFF PASS with 29 checks (record written; not compared); worst typ clock pin slew 137.75 ps; every own check passes

@@ -13,8 +13,8 @@ level, `kultarr_fcm`, pad ring included.
 
 ![Kultarr-FCM placement by unit](doc/kultarr_fcm.png)
 
-The picture shows the final database of run l16, release 1.1 (`make picture`), with the
-grid and the wires left out: the pad ring (grey), the SRAM macros (blue),
+The picture shows the final database of run l16, release 1.1 (`make
+picture`), with the grid and the wires left out: the pad ring (grey), the SRAM macros (blue),
 the counter macros in the north band and the flow-table macros in the south
 band. Registers are coloured by unit: matcher orange, counter engine red,
 flow table cyan, parser, aligner and FIFO green, SPI purple, receive and
@@ -24,30 +24,45 @@ and clock buffers amber.
 
 ## Release 1.1
 
-**Status: not released yet.** Release 1.1 keeps the RTL, outline, pinout
-and locked limits of release 1.0 and closes what release 1.0 left out. The
-changes are on main:
+**Status: signed off.** `make signoff SIGNOFF_ARGS=--record` from a clean
+clone of release 1.1 ended in `SIGNOFF PASS kultarr_fcm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed,
+the stricter antenna reading and the timing with metal fill included.
+
+Release 1.1 is commit f6d60c0. It keeps the RTL (frozen at 43ea42b),
+outline, pinout and locked limits of release 1.0 and closes what release
+1.0 left out. Run l16 is `make signoff SIGNOFF_ARGS=--record` in a clean
+clone of that commit placed beside the specification's locked limits, with
+an empty build folder and an empty HOME; the clone was not changed while it
+ran. It started at 09:36 and ended at 13:51 (4 h 15 min), 66 min of it
+in the sign-off command on eight jobs. `--record` wrote the sign-off
+command's figures to `runs/signoff.csv`. `runs/release_1.1.rst` is the
+record of the run, with a before-and-after table against release 1.0,
+`runs/signoff_l16.txt` holds its summary lines, and the own checks' reports
+are `runs/*_l16.txt`.
+
+The changes since release 1.0:
 
 - Every SRAM input gets a diode beside its pin before global routing, unless
-  a tie cell or a diode on its net lies within 50 um, and the antenna repair
-  works to 180 at global route and 190 in the ECO rounds, because OpenROAD's
-  checker leaves out a pin's own metal and `-ratio_margin` does not reach the
-  cumulative ratio. The stricter reading of the kit's antenna deck (`make
-  antenna-strict`) is now a check that fails on any gate over 200, and
-  `make signoff` runs it beside the sign-off command. On the release 1.0 GDS
-  it fails at 234.3 (`runs/antenna_strict_l14.txt`).
+  a tie cell or a diode on its net lies within 50 um (374 diodes for 2,140
+  pins), and the antenna repair works to 180 at global route and 190 in the
+  ECO rounds, because OpenROAD's checker leaves out a pin's own metal and
+  `-ratio_margin` does not reach the cumulative ratio. The stricter reading
+  of the kit's antenna deck (`make antenna-strict`) fails on any gate over
+  200 and runs beside the sign-off command in `make signoff`. On the release
+  1.0 GDS it fails at 234.3 (`runs/antenna_strict_l14.txt`).
 - Decap cells fill the free sites before detailed routing, more densely
   where the static drop is largest, beside the SRAMs and beside the clock
-  roots, and keep room for the ECO buffers.
+  roots, and keep room for the ECO buffers: 1,190.3 pF placed, 1,126.9 pF
+  left after the ECO rounds.
 - 64 groups of spare cells (NAND2, NOR2, inverter, buffer, MUX2, A21O, a
   scan flop, tie high and tie low) lie on a 320 um grid over the core, on a
   200 um grid over the matcher and on a 240 um grid over the counter engine.
   Their 448 logic cells are 1.4% of the synthesized logic, and their flops
-  are on the three clock trees and out of the scan chains.
+  (6 on rxclk, 56 on the core clock, 2 on sclk) are on the clock trees and
+  out of the scan chains. Utilization after stitching is 53.6% with them
+  and 53.3% without.
 - `make fill-timing` extracts the layout with the final metal fill as a
-  grounded net and fails on a negative slack. On the release 1.0 layout the
-  fill took 0.064 ns of slow setup and 0.003 ns of fast hold
-  (`runs/fill_timing_l14.txt`).
+  grounded net and fails on a negative slack.
 - The paths from the SPI bridge's term port into the term registers, which
   set the worst setup path of release 1.0, are two-cycle paths, and `make
   term-write-proof` proves by k-induction that the bridge holds the port
@@ -58,51 +73,38 @@ changes are on main:
   caught by the new run `runt_carry` of `make bench`, and the other three
   are proved equivalent to the design by `make equivalence`
   (`runs/surviving_mutants.rst`).
+- The ECO rounds leave flops, latches and clock gates at the size and place
+  for which the clock trees were built, and give a slow flop a buffer on its
+  output instead. Development run l15 (`runs/release_1.1_l15.rst`) had sized
+  120 flops up, and two of them on one leaf clock net read 154.36 ps of
+  clock slew at the typical corner, against 150 ps.
 - The layout picture shows the units without the grid, and run l12's summary
   quotes its lock line by the verdict only.
 
-### Development run l15
+No target of the specification is unmet and `signoff/pending` holds no
+row. What release 1.1 leaves open is under "Weaknesses and checks not run"
+below: among them, the flow does not time the typical corner, lane skew
+with fill was not measured, and the rxclk and core skews are 0.047 and
+0.064 ns inside their limits.
 
-Run l15 is `make signoff SIGNOFF_ARGS=--record` in the working checkout
-beside the locked limits, with an empty build folder. The stages to the
-first ECO round ran from commit 2f78d22. That round stopped in detailed
-placement, because 24 scan flops that repair had sized up found no gap
-between the decap cells, so the ECO rounds were changed to clear decap
-beside each new or resized cell, and the run went on from the first ECO
-round at commit d21dd45, which also holds the new bench runs and proofs.
-The sign-off command ran at that commit. The own checks below also ran beside the sign-off command,
-on the extraction of the last ECO round, by a script outside the repository,
-so that their results would be in within this session. `make signoff` then
-ran all fifteen again on the sign-off command's extraction after it, and
-every one passed there too, with the same figures to the last digit. `view-check` and `view-check-kit` failed there at first,
-because the spare cells' open outputs have no net, and passed after the fix
-of 36d32f7.
-
-The sign-off command ended in `SIGNOFF FAIL kultarr_fcm (not signed off):
-28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults,
-record`. The one failed item is the clock slew at the typical corner:
-154.36 ps at `u_core.u_matcher.g_term[16].enable_q` against 150 ps (two of
-6,094 clock pins, the same pin in both modes). `--record` wrote its figures
-to `runs/signoff.csv`. Every own check passed. `runs/release_1.1_l15.rst`
-is the record of the run.
-
-| figure | release 1.0, run l14 | run l15 |
+| figure | release 1.0, run l14 | release 1.1, run l16 |
 |---|---|---|
-| setup, func slow, sign-off (cell Liberty 0.1.3) | +0.267 ns | +0.877 ns |
-| hold, fast, sign-off (0.1.3) | +0.073 ns | +0.084 ns |
-| setup slow / hold fast with the kit's 0.1.4 | +0.044 / +0.041 ns | +0.515 / +0.063 ns (`view-check-kit`) |
-| setup slow / hold fast with the metal fill | +0.203 / +0.071 ns (l14 SDC) | +0.833 / +0.094 ns (`fill-timing`) |
-| stricter antenna reading, largest cumulative ratio | 234.3, fails (`runs/antenna_strict_l14.txt`) | 190.1, passes (`antenna-strict`) |
-| clock slew, typical corner | within 150 ps | 154.36 ps on one pin, fails |
-| rxclk / core skew, slow | 0.314 / 0.508 ns | 0.448 / 0.519 ns (`clock-report`) |
-| receive capture spread, slow / fast | 0.120 / 0.026 ns | 0.138 / 0.030 ns (`lane-skew`) |
+| sign-off verdict | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed; `record` wrote the figures and compared none |
+| setup, func slow, sign-off (cell Liberty 0.1.3) | +0.267 ns | +0.892 ns |
+| hold, fast, sign-off (0.1.3) | +0.073 ns | +0.078 ns |
+| setup slow / hold fast with the kit's 0.1.4 | +0.044 / +0.041 ns | +0.530 / +0.057 ns (`view-check-kit`) |
+| setup slow / hold fast with the metal fill | +0.203 / +0.071 ns (l14 SDC) | +0.853 / +0.087 ns (`fill-timing`) |
+| stricter antenna reading, largest cumulative ratio | 234.3, fails (`runs/antenna_strict_l14.txt`) | 190.7, passes (`antenna-strict`) |
+| clock slew, typical corner, worst clock pin | within 150 ps | 137.75 ps (150 ps) |
+| rxclk / core skew, slow | 0.314 / 0.508 ns | 0.453 / 0.536 ns (`clock-report`) |
+| receive capture spread, slow / fast | 0.120 / 0.026 ns | 0.142 / 0.031 ns (`lane-skew`) |
 | transmit spread, slow / fast | 0.312 / 0.367 ns | 0.312 / 0.366 ns |
-| transmit window before / after txclk, slow | 8.937 / 8.231 ns | 9.196 / 7.984 ns |
-| pass-through with SDF, smallest margins slow | 6.634 / 7.391 ns | 6.892 / 7.135 ns, 2.5 cycles on every lane |
-| decap | none | 27,360 decap_8 and 12,237 decap_4 placed (1,190.3 pF); 1,112.8 pF left after the ECO rounds |
+| transmit window before / after txclk, slow | 8.937 / 8.231 ns | 9.197 / 7.984 ns |
+| pass-through with SDF, smallest margins slow | 6.634 / 7.391 ns | 6.892 / 7.135 ns, 2.5 cycles on every lane (`passthrough-sdf`) |
+| decap | none | 27,360 decap_8 and 12,237 decap_4 placed (1,190.3 pF); 1,126.9 pF left after the ECO rounds |
 | spare cells | none | 448 logic cells and 128 tie cells in 64 groups; flops 6 rxclk, 56 core, 2 sclk |
 | utilization after stitching | 53.3% | 53.6% with the spare cells |
-| cell area (sign-off, no fill, decap or tap) | 763,276 um2 | 782,043 um2 |
+| cell area (sign-off, no fill, decap or tap) | 763,276 um2 | 784,784 um2 |
 | static IR drop, worst rail | 0.25% | 0.27% |
 | power, workload traffic window | 63.3 mW | 64.8 mW |
 | DRC with density, LVS | clean, clean | clean (3 of 3), clean (26 of 26) |
@@ -122,50 +124,58 @@ command on eight jobs. `runs/release_1.0.rst` is the record of the run,
 `runs/signoff_l14.txt` holds its summary lines, `runs/lane_skew_l14.txt`
 and `runs/passthrough_sdf_l14.txt` the two measured results (per-lane skew
 and pass-through latency with SDF delays), and `runs/view_check_l14.txt` the
-check of the hand-off views. Every figure below names the run that made it.
+check of the hand-off views.
 
 ## Targets and measured results
 
-This table is release 1.0's, from run l14, and commit a348f6b still builds
-it. The figures of run l15 on main are in the release 1.1 section.
+This table is release 1.1's, from run l16 at commit f6d60c0. Release 1.0's
+figures (run l14, commit a348f6b, which still builds them) are in its
+record, `runs/release_1.0.rst`, and beside l16's in the release 1.1 table
+above.
 
-Slow corner 1.08 V 125 C, fast corner 1.32 V -40 C, 5% OCV. Timing figures
-are on the sign-off command's extracted parasitics of run l14, and the lane
-and clock figures come from the project's scripts on the same layout and
-parasitics (`runs/lane_skew_l14.txt`, `runs/clock_report_l14.txt`). The
-bench, coverage and mutant figures come from the same sign-off run on the
-frozen RTL. `runs/runs.csv` holds every run.
+Slow corner 1.08 V 125 C, typical 1.20 V 25 C, fast corner 1.32 V -40 C,
+5% OCV. Timing figures are on the sign-off command's extracted parasitics
+of run l16, and the lane and clock figures come from the project's scripts
+on the same layout and parasitics (`runs/lane_skew_l16.txt`,
+`runs/clock_report_l16.txt`). The bench, coverage and mutant figures come
+from the same sign-off run on the frozen RTL. `runs/runs.csv` holds every
+run.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| logic cells (planned about 30,000, ceiling 60,000) | 32 to 64 terms nearest 30,000 | 29,835 at trial synthesis with 46 terms; 30,994 logic cells (39,809 with buffers) in the synthesized netlist | trial synthesis; l14 | met |
-| count latency, back-to-back minimum frames | at most 38 core cycles | 28 (46 terms), 37 (64 terms) | l14 sign-off goals; l14 `make bench-terms64` | met |
-| pass-through latency, pin to pin, RTL | constant, at most 4 rxclk cycles | 2.5 cycles (47.06 ns) for each of 94,909 half-words, pads without delay | l14 sign-off bench | met |
-| pass-through latency on the final netlist with SDF delays | constant, at most 4 rxclk cycles | 2.5 rxclk cycles on all 18 lanes for 3,000 half-words per corner (750 each at the early and the late end of the board window, in its middle and mixed); smallest transmit margins 6.634 ns before and 7.391 ns after txclk slow, 6.561 and 7.414 ns fast | l14 `make passthrough-sdf` | met |
-| die area (goal) | at most 5,864,320 um2 | 5,864,320 um2 (1904 x 3080 um) | l14 sign-off goals | met |
-| utilization (cells + macros over core) | 52% | 52.0% at the floorplan | l01 floorplan | met |
-| core outline | 2:1 | 1173.12 x 2347.38 um | l14 | met |
-| setup, every mode and corner | WNS >= 0 | +0.267 ns at func slow; every mode and corner met | l14 sign-off | met |
-| hold, every mode and corner | WNS >= 0 | +0.073 ns at the fast corner | l14 sign-off | met |
-| rxclk insertion, skew | 3.5 ns, 0.5 ns | 2.436 / 0.314 ns slow, 1.029 / 0.104 ns fast | l14 `make clock-report` | met |
-| core insertion, skew | 3.5 ns, 0.6 ns | 2.793 / 0.508 ns slow, 1.218 / 0.208 ns fast | l14 `make clock-report` | met |
-| receive capture spread, 18 lanes, both edges | 0.5 ns | 0.120 ns slow, 0.026 ns fast (l12 before the lane placement: 0.484 and 0.132 ns) | l14 `make lane-skew` | met |
-| transmit window at the pins | 3.0 ns before, 1.5 ns after txclk | 8.937 / 8.231 ns slow, 9.254 / 8.643 ns fast | l14 `make lane-skew` | met |
-| transmit spread at the pins | 0.8 ns | 0.312 ns slow, 0.367 ns fast (l12: 0.593 and 0.469 ns) | l14 `make lane-skew` | met |
-| slew and capacitance | Liberty limits | no miss | l14 sign-off | met |
-| signal routing on Metal1 to Metal5 | no signal wire or via above Metal5 | 0 of 42,543 signal nets have a wire or via above Metal5 (673,533 shapes read); 0 of 54 port pins above Metal5 lie off a bond pad | l14 `make top-layer` | met |
-| detailed route | no markers | 0 after routing and after each ECO round | l14 | met |
-| antennas | none | 0 nets over the ratio (sign-off); the stricter reading finds 2 gates over 200 | l14 sign-off; l13 `make antenna-strict` | met; see weaknesses |
-| static IR drop per rail, pads as sources | 2% | 0.25% VDD, 0.21% VSS | l14 sign-off | met |
-| LVS | clean | clean, 26 of 26 items | l14 sign-off | met |
-| DRC with density rules | clean | clean: 0 violations, density rules included | l14 sign-off | met |
-| power, workload traffic window | recorded | 63.3 mW | l14 sign-off | recorded |
-| scan | 4 chains, one clock each | 418 / 2727 / 2727 / 158 flops, 256 bits through each with no mismatch | l14 `make scan-shift` | met |
-| four-state reset simulation | no unknown output after reset | pass on the RTL, the synthesized and the final netlist | l14 `make xcheck` | met |
-| gate-level simulation | every run from three random starts and all ones | 22 of 22 on the synthesized and the final netlist | l14 sign-off | met |
-| line and branch coverage | 90% each | 99.4% of lines, 99.3% of branches | l14 sign-off | met |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 18 of 20 | l14 sign-off | met |
-| hand-off views | pins agree, each mode's SDC reads with netlist and SPEF | pins agree; 6 sessions (2 modes x 3 corners) read cleanly; worst slacks equal the sign-off command's (+0.267 ns setup func slow, +0.073 ns hold fast) | l14 `make view-check` | met |
+| logic cells (planned about 30,000, ceiling 60,000) | 32 to 64 terms nearest 30,000 | 29,835 at trial synthesis with 46 terms; 39,809 cells with buffers in the synthesized netlist | trial synthesis; l16 sign-off | met |
+| count latency, back-to-back minimum frames | at most 38 core cycles | 28 (46 terms), 37 (64 terms) | l16 sign-off goals; l16 `make bench-terms64` | met |
+| pass-through latency, pin to pin, RTL | constant, at most 4 rxclk cycles | 2.5 cycles (47.06 ns) for each of 94,909 half-words, pads without delay | l16 sign-off bench | met |
+| pass-through latency on the final netlist with SDF delays | constant, at most 4 rxclk cycles | 2.5 rxclk cycles on all 18 lanes for 3,000 half-words per corner (750 each at the early and the late end of the board window, in its middle and mixed); smallest transmit margins 6.892 ns before and 7.135 ns after txclk slow, 6.667 and 7.310 ns fast | l16 `make passthrough-sdf` | met |
+| die area (goal) | at most 5,864,320 um2 | 5,864,320 um2 (1904 x 3080 um) | l16 sign-off goals | met |
+| utilization (cells + macros over core) | 52% | 52.0% at the floorplan; 53.3% after scan stitching, 53.6% with the spare cells | l01 floorplan; l16 (`make figures`) | met |
+| core outline | 2:1 | 1173.12 x 2347.38 um | l16 | met |
+| setup, every mode and corner | WNS >= 0 | +0.892 ns at func slow; every mode and corner met | l16 sign-off | met |
+| hold, every mode and corner | WNS >= 0 | +0.078 ns at the fast corner | l16 sign-off | met |
+| setup and hold with the kit's 0.1.4 cell Liberty | WNS >= 0; 0.15 ns setup aimed at | +0.530 ns setup at func slow, +0.057 ns hold at func fast; the worst setup path on both revisions runs from `sweep_even_q[5]` to `sweep_odd_q[1]` in the counter engine (+0.892 ns on 0.1.3) | l16 `make view-check-kit` | met |
+| setup and hold with the final metal fill | WNS >= 0 | +0.853 ns setup slow and +0.087 ns hold fast with the fill as a grounded net (+0.891 and +0.078 ns without); 4.05% more wire capacitance | l16 `make fill-timing` | met |
+| rxclk insertion, skew | 3.5 ns, 0.5 ns | 2.381 / 0.453 ns slow, 1.017 / 0.158 ns fast | l16 `make clock-report` | met |
+| core insertion, skew | 3.5 ns, 0.6 ns | 2.972 / 0.536 ns slow, 1.304 / 0.238 ns fast | l16 `make clock-report` | met |
+| clock slew | 150 ps at the typical corner | 137.75 ps, worst of 6,094 clock pins | l16 sign-off | met |
+| receive capture spread, 18 lanes, both edges | 0.5 ns | 0.142 ns slow, 0.031 ns fast | l16 `make lane-skew` | met |
+| transmit window at the pins | 3.0 ns before, 1.5 ns after txclk | 9.197 / 7.984 ns slow, 9.360 / 8.542 ns fast | l16 `make lane-skew` | met |
+| transmit spread at the pins | 0.8 ns | 0.312 ns slow, 0.366 ns fast | l16 `make lane-skew` | met |
+| slew and capacitance | Liberty limits | no miss | l16 sign-off | met |
+| signal routing on Metal1 to Metal5 | no signal wire or via above Metal5 | 0 of 43,121 signal nets have a wire or via above Metal5 (676,879 shapes read); 0 of 54 port pins above Metal5 lie off a bond pad | l16 `make top-layer` | met |
+| detailed route | no markers | 0 after routing and after each ECO round | l16 | met |
+| antennas | none, and no gate over 200 in the stricter reading | 0 nets over the ratio (sign-off); largest cumulative ratio 190.7 in the stricter reading | l16 sign-off; l16 `make antenna-strict` | met |
+| static IR drop per rail, pads as sources | 2% | 0.27% VDD, 0.20% VSS | l16 sign-off | met |
+| decoupling | recorded | 1,126.9 pF of decap cells after the ECO rounds (1,190.3 pF placed) | l16 | recorded |
+| spare cells | about 1% of the logic cells | 448 logic cells (1.4%) and 128 tie cells in 64 groups | l16 | met |
+| LVS | clean | clean, 26 of 26 items | l16 sign-off | met |
+| DRC with density rules | clean | clean: 0 violations, density rules included | l16 sign-off | met |
+| power, workload traffic window | recorded | 64.8 mW | l16 sign-off | recorded |
+| scan | 4 chains, one clock each | 418 / 2727 / 2727 / 158 flops, 256 bits through each with no mismatch | l16 `make scan-shift` | met |
+| four-state reset simulation | no unknown output after reset | pass on the RTL, the synthesized and the final netlist | l16 `make xcheck` | met |
+| gate-level simulation | every run from three random starts and all ones | 22 of 22 on the synthesized and the final netlist | l16 sign-off | met |
+| line and branch coverage | 90% each | 99.4% of lines, 99.3% of branches | l16 sign-off | met |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 18 of 20; the runt counter survivor is caught by `runt_carry`, the other three are proved equivalent | l16 sign-off; l16 `make bench`, `make equivalence` | met |
+| hand-off views | pins agree, each mode's SDC reads with netlist and SPEF | pins agree; 6 sessions (2 modes x 3 corners) read cleanly; worst slacks equal the sign-off command's (+0.892 ns setup func slow, +0.078 ns hold fast) | l16 `make view-check` | met |
 
 ## What is closed and what is open
 
@@ -215,10 +225,10 @@ Weaknesses and checks not run:
   ps against 150 ps. Each ECO round lists the five worst clock pin slews at
   the slow corner in its log. In development run l15, before the ECO
   rounds stopped sizing flops, the same pin read 154.36 ps.
-- The rxclk skew at the slow corner rose from 0.314 ns (l14) to 0.448 ns
-  (l15) against 0.5 ns, with six spare flops on the rxclk tree, and the
-  core skew is 0.519 ns against 0.6 ns (`make clock-report` on the
-  extraction of l15's last ECO round).
+- The rxclk skew at the slow corner rose from 0.314 ns (l14) to 0.453 ns
+  (l16) against 0.5 ns, with six spare flops on the rxclk tree, and the
+  core skew is 0.536 ns against 0.6 ns, its latest sink a spare flop (`make
+  clock-report` in run l16). Their causes were not analysed.
 - The decap placement ranks tiles by OpenROAD's static drop with its
   default bump array, not with the pads as sources. The sign-off IR check,
   fed at the pads, judges the drop.
@@ -282,7 +292,7 @@ on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), the floorplan and scan target check on the
 placed design, early sign-off of the constraints on that database, and the
 floorplan check on a bad input, which must fail. Its last line counts the
-steps that passed and failed. On a clean clone of commit 6638d1b with an
+steps that passed and failed. On a clean clone of commit f6d60c0 with an
 empty HOME it passed 4 of 4 steps.
 
 Other targets:
