@@ -720,7 +720,7 @@ cell of its unit, because the counter engine lives in the channels between
 the count macros. The receive and SPI registers get a 500 um grid in the
 same way, and a point within 60 um of an earlier group is dropped. Each
 spare flop takes the clock of the nearest register, except in the receive
-and SPI groups, which take rxclk and sclk. In run l15, 6 spare flops are on
+and SPI groups, which take rxclk and sclk. In runs l15 and l16, 6 spare flops are on
 rxclk, 56 on the core clock and 2 on sclk.
 
 Every spare cell is placed FIRM, so detailed placement never moves it. The
@@ -729,7 +729,7 @@ only from the routing stage on, because the clock tree stage moves their
 clock pins onto the taps, which it cannot do on a dont_touch cell. Spare
 cells are named ``spare_*``, and the floorplan check fails if a chain takes
 one. They add 8,941 um2, which raised utilization after stitching
-from 53.3% to 53.6% in run l15 (decap and fill left out).
+from 53.3% to 53.6% in runs l15 and l16 (decap and fill left out).
 
 Antenna protection
 ~~~~~~~~~~~~~~~~~~
@@ -740,7 +740,7 @@ whose net has no tie cell or diode within 50 um of the pin, and legalizes it
 just outside the pin-edge keep-out with every other cell held in place. The
 pins are looked at again after timing repair, because buffering can split a
 net and leave its diode on the driver's side. The seven SRAMs have 2,140
-input pins. In run l15, 1,766 of them had a tie cell or a diode in reach
+input pins. In runs l15 and l16, 1,766 of them had a tie cell or a diode in reach
 and 374 diodes were placed.
 
 A diode was chosen over a layer change near the pin because it protects the
