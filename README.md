@@ -292,8 +292,8 @@ on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), the floorplan and scan target check on the
 placed design, early sign-off of the constraints on that database, and the
 floorplan check on a bad input, which must fail. Its last line counts the
-steps that passed and failed. On a clean clone of commit f6d60c0 with an
-empty HOME it passed 4 of 4 steps.
+steps that passed and failed. On clean clones of commits f6d60c0 and
+61442a6 with an empty HOME it passed 4 of 4 steps.
 
 Other targets:
 
