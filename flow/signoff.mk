@@ -1,15 +1,28 @@
 # SIGN-OFF
-# Rebuilds every stage that is out of date up to the final GDS, runs the sign-off command, builds
-# the hand-off views, then runs each of the project's own checks on the same layout. A failing own
-# check whose target name stands as a key in signoff/pending is reported as open. The recipe fails
-# if sign-off fails, the views fail or an unlisted own check fails.
-# The stricter antenna reading takes about 50 minutes on one core. It starts beside the sign-off
-# command and is waited for after the other own checks.
+# Rebuilds every stage that is out of date up to the final GDS of 1.1, then the metal-only ECO of
+# revision 2 on it, runs the sign-off command on both configurations side by side, builds the
+# hand-off views of both, then runs the project's own checks on each layout. A failing own check
+# whose name (1.1) or eco1-name (revision 2) stands as a key in signoff/pending is reported as
+# open. The recipe fails if either sign-off fails, the views fail or an unlisted own check fails.
+# The stricter antenna reading takes about 50 minutes on one core for each GDS. Both start beside
+# the sign-off commands and are waited for after the other own checks.
 SIGNOFF_OUT := build/signoff/kultarr_fcm
+ECO_SIGNOFF_OUT := build/signoff/kultarr_fcm_eco1
 SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_JOBS := 7
 # The parts of check-own run one by one, so that each gets its own verdict and pending row.
 OWN_CHECKS := xcheck scan-shift lane-skew clock-report bench-terms64 top-layer passthrough-sdf view-check \
   view-check-kit fill-timing term-write-proof bench equivalence
+ECO_OWN_CHECKS := xcheck scan-shift lane-skew clock-report top-layer passthrough-sdf view-check view-check-kit \
+  fill-timing eco-bench
+
+# The own checks of revision 2 read its layout, netlists, views and patched RTL, and write under
+# build/eco. Its chains are those of 1.1, which the ECO leaves alone.
+ECO_CHECK_VARS = CHECKS=$(ECO)/checks CHECKS_DESIGN=$(ECO)/design.json CHECKS_DB=$(ECO_FLOW)/final.odb \
+  CHECKS_NETLISTS="$(ECO)/1_synth.v $(ECO_FLOW)/final.v" \
+  SCAN_SHIFT_ARGS="$(ECO_FLOW)/final.odb $(BUILD)/scan_chains.txt" TOP_LAYER_DB=$(ECO_FLOW)/final.odb \
+  PASSTHROUGH=$(ECO)/passthrough_sdf VIEWS=$(ECO_VIEWS) FILL_TIMING_DB=$(ECO_FLOW)/final.odb \
+  FILL_TIMING_GDS=$(ECO_FLOW)/final.gds ANTENNA_STRICT_GDS=$(ECO_FLOW)/final.gds
 
 # A development run may pass --record, so that the sign-off command renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -18,46 +31,74 @@ SIGNOFF_ARGS ?=
 # itself would run under make -n, and this one starts the whole sign-off run.
 OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+# One level's own checks: LEVEL, the pending prefix, the check list and the make variables.
+define own_checks
+for check in $(3); do \
+  if $(OWN_MAKE) $$check $(4) CHECKS_SPEF_slow=$$spef_slow_$(1) CHECKS_SPEF_fast=$$spef_fast_$(1) \
+      > $(SIGNOFF_LOGS)/$(2)$$check.log 2>&1; then \
+    echo "PASS  $(2)$$check" >> $(SIGNOFF_LOGS)/own.txt; \
+  elif grep -qE "^$(2)$$check[[:space:]]" signoff/pending; then \
+    echo "OPEN  $(2)$$check, listed in signoff/pending" >> $(SIGNOFF_LOGS)/own.txt; \
+  else \
+    echo "FAIL  $(2)$$check, see $(SIGNOFF_LOGS)/$(2)$$check.log" >> $(SIGNOFF_LOGS)/own.txt; \
+    status=1; \
+  fi; \
+done
+endef
+
+define waited_check
+if wait $(1); then \
+  echo "PASS  $(2)" >> $(SIGNOFF_LOGS)/own.txt; \
+elif grep -qE "^$(2)[[:space:]]" signoff/pending; then \
+  echo "OPEN  $(2), listed in signoff/pending" >> $(SIGNOFF_LOGS)/own.txt; \
+else \
+  echo "FAIL  $(2), see $(SIGNOFF_LOGS)/$(2).log" >> $(SIGNOFF_LOGS)/own.txt; \
+  status=1; \
+fi
+endef
+
+define built_view
+if $(OWN_MAKE) $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+  echo "PASS  $(1)" >> $(SIGNOFF_LOGS)/own.txt; \
+else \
+  echo "FAIL  $(1), see $(SIGNOFF_LOGS)/$(1).log" >> $(SIGNOFF_LOGS)/own.txt; \
+  status=1; \
+fi
+endef
+
 .PHONY: signoff views pad-table
 
 signoff: $(BUILD)/final.gds
 	mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/own.txt
+	$(OWN_MAKE) eco-sources eco-synth eco-gds 2>&1 | tee $(SIGNOFF_LOGS)/eco.log
 	status=0; \
 	$(OWN_MAKE) antenna-strict > $(SIGNOFF_LOGS)/antenna-strict.log 2>&1 & antenna_strict=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \
-	spef_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; \
-	spef_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef; \
-	[ -f $$spef_slow ] || spef_slow=; \
-	[ -f $$spef_fast ] || spef_fast=; \
-	if $(OWN_MAKE) views > $(SIGNOFF_LOGS)/views.log 2>&1; then \
-	  echo "PASS  views" >> $(SIGNOFF_LOGS)/own.txt; \
-	else \
-	  echo "FAIL  views, see $(SIGNOFF_LOGS)/views.log" >> $(SIGNOFF_LOGS)/own.txt; \
-	  status=1; \
-	fi; \
-	for check in $(OWN_CHECKS); do \
-	  if $(OWN_MAKE) $$check CHECKS_SPEF_slow=$$spef_slow CHECKS_SPEF_fast=$$spef_fast \
-	      > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
-	    echo "PASS  $$check" >> $(SIGNOFF_LOGS)/own.txt; \
-	  elif grep -qE "^$$check[[:space:]]" signoff/pending; then \
-	    echo "OPEN  $$check, listed in signoff/pending" >> $(SIGNOFF_LOGS)/own.txt; \
-	  else \
-	    echo "FAIL  $$check, see $(SIGNOFF_LOGS)/$$check.log" >> $(SIGNOFF_LOGS)/own.txt; \
-	    status=1; \
-	  fi; \
+	$(OWN_MAKE) antenna-strict $(ECO_CHECK_VARS) > $(SIGNOFF_LOGS)/eco1-antenna-strict.log 2>&1 & \
+	  eco_antenna_strict=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	for level in base eco; do \
+	  out=$(SIGNOFF_OUT); [ $$level = eco ] && out=$(ECO_SIGNOFF_OUT); \
+	  for corner in slow fast; do \
+	    spef=$$out/parasitics/$${corner}_$$( [ $$corner = slow ] && echo 1p08V_125C || echo 1p32V_m40C ).spef; \
+	    [ -f $$spef ] || spef=; \
+	    eval spef_$${corner}_$$level=$$spef; \
+	  done; \
 	done; \
-	if wait $$antenna_strict; then \
-	  echo "PASS  antenna-strict" >> $(SIGNOFF_LOGS)/own.txt; \
-	elif grep -qE "^antenna-strict[[:space:]]" signoff/pending; then \
-	  echo "OPEN  antenna-strict, listed in signoff/pending" >> $(SIGNOFF_LOGS)/own.txt; \
-	else \
-	  echo "FAIL  antenna-strict, see $(SIGNOFF_LOGS)/antenna-strict.log" >> $(SIGNOFF_LOGS)/own.txt; \
-	  status=1; \
-	fi; \
-	echo "SIGN-OFF COMMAND"; \
-	grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) ' $(SIGNOFF_LOGS)/signoff.log || true; \
-	grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff.log || { echo "signoff printed no verdict"; status=1; }; \
+	$(call built_view,views); \
+	$(call built_view,eco-views); \
+	$(call own_checks,base,,$(OWN_CHECKS),); \
+	$(call own_checks,eco,eco1-,$(ECO_OWN_CHECKS),$(ECO_CHECK_VARS)); \
+	$(call waited_check,$$antenna_strict,antenna-strict); \
+	$(call waited_check,$$eco_antenna_strict,eco1-antenna-strict); \
+	for log in signoff signoff_eco1; do \
+	  echo "SIGN-OFF COMMAND ($$log)"; \
+	  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) ' $(SIGNOFF_LOGS)/$$log.log || true; \
+	  grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$log.log || { echo "signoff printed no verdict in $$log.log"; status=1; }; \
+	done; \
 	echo "OWN CHECKS"; \
 	cat $(SIGNOFF_LOGS)/own.txt; \
 	exit $$status

@@ -17,21 +17,28 @@ CHECKS_SPEF_fast ?=
 check-own: xcheck scan-shift lane-skew clock-report top-layer
 
 # FOUR-STATE RESET
+# The RTL is the one that CHECKS_DESIGN describes.
+CHECKS_DESIGN ?= design.json
+XCHECK_ENV = DESIGN_JSON=$(CHECKS_DESIGN) XCHECK_WORK=$(CHECKS)/xcheck
+
 xcheck:
 	mkdir -p $(CHECKS)
 	status=0; \
-	scripts/four_state_sim.sh > $(CHECKS)/xcheck_rtl.log 2>&1 || status=1; \
+	$(XCHECK_ENV) scripts/four_state_sim.sh > $(CHECKS)/xcheck_rtl.log 2>&1 || status=1; \
 	cat $(CHECKS)/xcheck_rtl.log; \
 	$(foreach netlist,$(CHECKS_NETLISTS), \
-	  scripts/four_state_sim.sh $(netlist) > $(CHECKS)/xcheck_$(basename $(notdir $(netlist))).log 2>&1 || status=1; \
+	  $(XCHECK_ENV) scripts/four_state_sim.sh $(netlist) > $(CHECKS)/xcheck_$(basename $(notdir $(netlist))).log 2>&1 || status=1; \
 	  cat $(CHECKS)/xcheck_$(basename $(notdir $(netlist))).log;) \
 	exit $$status
 
 # SCAN SHIFT
+# By default the latest stitched database and the flow's chain list; SCAN_SHIFT_ARGS names others.
+SCAN_SHIFT_ARGS ?=
+
 scan-shift:
 	mkdir -p $(CHECKS)
 	status=0; \
-	scripts/scan_shift.sh > $(CHECKS)/scan_shift.log 2>&1 || status=1; \
+	SCAN_SHIFT_WORK=$(CHECKS)/scan_shift scripts/scan_shift.sh $(SCAN_SHIFT_ARGS) > $(CHECKS)/scan_shift.log 2>&1 || status=1; \
 	cat $(CHECKS)/scan_shift.log; \
 	exit $$status
 
@@ -51,10 +58,12 @@ lane-skew clock-report:
 # SIGNAL LAYERS
 # Signals are routed on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry the grid and the bond
 # pads. The sign-off command does not measure this, so the routed database is read here.
+TOP_LAYER_DB ?= build/flow/final.odb
+
 top-layer:
-	@test -f build/flow/final.odb || { echo "FAIL  build/flow/final.odb is missing"; exit 1; }
+	@test -f $(TOP_LAYER_DB) || { echo "FAIL  $(TOP_LAYER_DB) is missing"; exit 1; }
 	mkdir -p $(CHECKS)
-	DATABASE=build/flow/final.odb $(CHECKS_OPENROAD) scripts/check_top_layer.tcl > $(CHECKS)/top_layer.log 2>&1 \
+	DATABASE=$(TOP_LAYER_DB) $(CHECKS_OPENROAD) scripts/check_top_layer.tcl > $(CHECKS)/top_layer.log 2>&1 \
 	  || { grep -v '^\[' $(CHECKS)/top_layer.log; exit 1; }
 	grep -v '^\[' $(CHECKS)/top_layer.log
 
@@ -97,7 +106,7 @@ clock-report-bad:
 top-layer-bad:
 	@test -f build/flow/final.odb || { echo "FAIL  build/flow/final.odb is missing"; exit 1; }
 	mkdir -p $(CHECKS)
-	STAGE_IN=build/flow/final.odb STAGE_OUT=$(CHECKS)/raised_nets.odb $(CHECKS_OPENROAD) tests/cases/top_layer/raised_nets.tcl
+	STAGE_IN=$(TOP_LAYER_DB) STAGE_OUT=$(CHECKS)/raised_nets.odb $(CHECKS_OPENROAD) tests/cases/top_layer/raised_nets.tcl
 	! DATABASE=$(CHECKS)/raised_nets.odb $(CHECKS_OPENROAD) scripts/check_top_layer.tcl > $(CHECKS)/top_layer_bad.log 2>&1
 	grep 'FAIL  signal wiring above Metal5: 2 of' $(CHECKS)/top_layer_bad.log
 	grep 'FAIL  port pins above Metal5 off a bond pad: 1 of' $(CHECKS)/top_layer_bad.log
@@ -225,8 +234,10 @@ ANTENNA_STRICT_BAD := $(CHECKS)/antenna_strict_bad
 
 .PHONY: antenna-strict antenna-strict-bad
 
+ANTENNA_STRICT_GDS ?= build/flow/final.gds
+
 antenna-strict:
-	scripts/antenna_strict.sh build/flow/final.gds $(CHECKS)/antenna_strict
+	scripts/antenna_strict.sh $(ANTENNA_STRICT_GDS) $(CHECKS)/antenna_strict
 
 # A lone sg13g2_inv_1 whose input carries a Metal2 wire of 360 um, a ratio of 298.2.
 antenna-strict-bad:

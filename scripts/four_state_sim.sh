@@ -36,14 +36,15 @@ if [ $# -ge 1 ]; then
   design=("$1")
   run=$(basename "$1" .v)
 else
-  mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-  [ ${#design[@]} -gt 0 ] || fail "design.json lists no RTL"
+  description=${DESIGN_JSON:-design.json}
+  mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$description")
+  [ ${#design[@]} -gt 0 ] || fail "$description lists no RTL"
   for file in "${design[@]}"; do
     [ -f "$file" ] || fail "RTL file $file is missing"
   done
   run=rtl
 fi
-work=build/checks/xcheck/$run
+work=${XCHECK_WORK:-build/checks/xcheck}/$run
 rm -rf "$work"
 mkdir -p "$work"
 

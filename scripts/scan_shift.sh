@@ -40,7 +40,7 @@ chains=${2:-build/flow/scan_chains.txt}
 [ -f "$design" ] || fail "$design is missing"
 [ -f "$chains" ] || fail "chain list $chains is missing"
 run=$(basename "${design%.*}")
-work=build/checks/scan_shift/$run
+work=${SCAN_SHIFT_WORK:-build/checks/scan_shift}/$run
 rm -rf "$work"
 mkdir -p "$work"
 
