@@ -7,7 +7,7 @@ the floorplan, timing budgets across boundaries and corners, the clock tree and
 power grid, and the design's own hazards. Rows 1 to 9 are the faults shown
 in that round. Rows 10 to 12 were found afterwards. Every fix is part of the
 Kultarr-FCM specification, and every row is covered by the run named in its
-last column.
+last column. Revision 2 had a review of its own (see Revision 2).
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +110,42 @@ and the kit's Liberty (slow corner 1.08 V 125 C unless stated).
 * Case 9: the DOUT load limit of 0.064 pF and the 512x32 clock-to-output of
   6.4 to 6.9 ns are in the macro's Liberty. The 383 um distance was not
   rechecked.
+
+Revision 2
+----------
+
+Rows E1 to E4 are the faults found in the plan of revision 2. The fixes
+below are as built, and as the specification describes them under
+Revision 2. The last column names the check that covers each row. The
+release run of revision 2 has not been made yet, and the results of the
+development runs are in the run record of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Rerouting the changed nets with the flow's ECO method reroutes about 2,400 untouched nets (DRT-1010 on off-grid SRAM and pad pins), among them the receive and transmit lanes, the rxclk pad net and the SRAM read data. A hold or lane-spread miss there cannot be repaired without a cell.
+     - high
+     - A scratch session from the patched DEF holds every other net as special wiring, its RECT patches included, and routes only the changed nets on Metal1 to Metal5. Each changed net keeps its 1.1 wiring less the branch to any pin it lost, and only the new branches are routed. The tie nets of the spare groups used are routed again whole. Antennas are repaired by layer changes only (``repair_antennas -jumper_only``), never by diodes. The wiring is spliced into the patched DEF, and metal fill is drawn again by the flow's GDS recipe. The [frozen] goal holds nets_rerouted to the changed nets.
+     - the [frozen] nets_rerouted figure of sign-off on ``kultarr_fcm_eco1``; receive hold and spread, transmit spread and SRAM read paths on the ECO layout (sign-off timing, and ``make lane-skew`` on the ECO database)
+   * - E2
+     - Gating only the three write-enable pins leaves the tag macro's A_MEN, and A_REN if formed from the gated net, as in 1.1. For an errored miss the patched RTL gives A_MEN = A_WEN = A_REN = 0 while that netlist gives A_MEN = 1, so the sign-off equivalence check fails on the macro inputs.
+     - medium
+     - ``write_kept`` (``spare_9_nand2`` and ``spare_9_inv``) drives input A of the existing NOR2 of the write node (``count_write = clear_active | write_q``) in place of ``write_q``. The existing inverter and buffers still drive all seven macro pins (tag A_MEN, A_WEN, A_REN, and B_MEN and B_WEN of both count macros). ``retire``, the addresses and the write data stay on ``write_q``.
+     - sign-off equiv on ``kultarr_fcm_eco1``, against the patched RTL resynthesized
+   * - E3
+     - The plan's wire budget was understated. The 1.1 spare grid left no group in the flow count channel, so the nearest groups are 320 to 630 um from the write logic (up to about 1.3 mm out and back), and a drive-1 spare gate on the macro enable nets would slew about 2 ns.
+     - medium
+     - The gate goes ahead of the existing driver (case E2), so no spare gate drives a macro net. The ECO's final stage reports setup and hold slack and slew at the seven macro pins and at the D pins of the two ``map_value_q`` registers, and the worst slew on each changed net.
+     - sign-off slack and electrical on ``kultarr_fcm_eco1``; the ECO final stage's own report of the seven macro pins and the two ``map_value_q`` registers
+   * - E4
+     - Every spare flop has RESET_B tied high, while the patched RTL resets the errored bit with the other request fields, so the equivalence check's reset comparison fails on that register.
+     - low
+     - The errored flop (``spare_29_flop``) has its RESET_B moved from the tie to the branch of the core reset tree nearest to it. The tag-miss flop (``spare_14_flop``) stays unreset, as the RTL has it and as the merge registers are.
+     - sign-off equiv on ``kultarr_fcm_eco1``

@@ -12,6 +12,11 @@ chip from it.
 ``TERMS`` is 46 in this release. Every figure below holds for any value from
 32 to 64.
 
+This note covers release 1.1 and revision 2 (release 1.2). The two differ in
+the ID register and in how an errored frame updates the flow table, and in
+nothing else that is seen at the ports. A statement that names no revision
+holds for both.
+
 Ports
 -----
 
@@ -220,11 +225,11 @@ frame counter and the frame length to its word counter, in the counter set
 ``{class[1:0], errored}``. There are 8 sets. Counters are 32 bits and wrap.
 Frames that match no rule change no rule counter.
 
-Every complete, non-runt frame also updates the flow table (see below).
+Every complete, non-runt frame also goes to the flow table (see below).
 
 A frame result that arrives while the counter engine's two-entry result queue
 is full is dropped and increments the overflow counter. The frame still
-updates the flow table. A frame that matches no rule never enters the queue.
+goes to the flow table. A frame that matches no rule never enters the queue.
 With frames of 9 words or more the queue never overflows.
 
 A frame's counter and flow updates are all written within 38 core cycles of
@@ -241,14 +246,52 @@ D_ID and S_ID. With ``x = {D_ID, S_ID}`` (48 bits), the index is
 ``x[8:0] ^ x[17:9] ^ x[26:18] ^ x[35:27] ^ x[44:36] ^ {6'b0, x[47:45]}``.
 
 An entry holds a valid bit, the class index of the latest frame, D_ID, S_ID,
-a 32-bit frame count and a 32-bit word count. For each complete, non-runt
-frame, good or errored:
+a 32-bit frame count and a 32-bit word count. Each complete, non-runt frame
+acts on the entry at its index in one of three ways:
 
-* If the entry is valid and its D_ID and S_ID equal the frame's, the frame
-  count grows by 1 and the word count by the frame length, and the class is
-  set to the frame's.
-* Otherwise the entry is replaced: valid, the frame's class, D_ID and S_ID,
+* counted: the frame count grows by 1 and the word count by the frame
+  length, and the class is set to the frame's. D_ID and S_ID stay.
+* replaced: the entry becomes valid, with the frame's class, D_ID and S_ID,
   frame count 1 and word count equal to the frame length.
+* unchanged: valid bit, class, D_ID, S_ID and both counts stay as they were.
+
+A frame is errored as defined under Frames (CRC error, EOFa, EOFni or EOFdti),
+which is the same bit that selects its counter set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry at the frame's index
+     - frame
+     - release 1.1
+     - revision 2
+   * - valid, D_ID and S_ID equal
+     - good or errored
+     - counted
+     - counted
+   * - valid, D_ID or S_ID differs
+     - good
+     - replaced
+     - replaced
+   * - valid, D_ID or S_ID differs
+     - errored
+     - replaced
+     - unchanged
+   * - invalid
+     - good
+     - replaced
+     - replaced
+   * - invalid
+     - errored
+     - replaced
+     - unchanged (stays invalid)
+
+In revision 2 an errored frame can therefore add to a live flow but never
+evicts one, because a CRC error can lie in the header and its D_ID and S_ID
+may belong to no real flow. A frame that leaves its entry unchanged still
+retires its flow update in the cycle in which it would in release 1.1, so
+the count latency and MAX_LATENCY are as in release 1.1. Its rule counters count it as
+before.
 
 Transmit stream
 ---------------
@@ -351,7 +394,7 @@ addresses return BAD_ADDRESS.
    * - 0x0000
      - ID
      - R
-     - 0x46434D01
+     - 0x46434D01 in release 1.1, 0x46434D02 in revision 2; bits 7:0 are the silicon revision
    * - 0x0001
      - CONTROL
      - RW

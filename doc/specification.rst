@@ -20,6 +20,12 @@ that depend on it are given at 46 and at 64.
 We harden one level, ``kultarr_fcm``, flat, with the pad ring included. It
 holds the pads and one ``fcm_core`` instance (``u_core``) with all the logic.
 
+This specification describes release 1.1, and revision 2 (release 1.2)
+beside it. Revision 2 is a metal-only functional ECO on the 1.1 database
+that changes how an errored frame updates the flow table and the value of
+the ID register (see Revision 2). A statement that names no revision holds
+for both, and the figures of runs l15 and l16 are those of release 1.1.
+
 Units and data flow
 -------------------
 
@@ -172,9 +178,11 @@ Flow table
 After the EOF the flow pipeline hashes ``{D_ID, S_ID}`` to a 9-bit index,
 reads the tag, compares and then writes the tag and both counts. It runs
 beside the counter sweep and must retire within the same count latency
-bound. Readout goes through a snapshot register. A FLOW_TAG read copies the
-whole entry between two flow updates, and the other three words of that
-entry are served from the copy.
+bound. In revision 2 the write stage leaves the entry as it was when the
+frame is errored and misses it, and the update still retires in the same
+cycle (see Revision 2). Readout goes through a snapshot register. A
+FLOW_TAG read copies the whole entry between two flow updates, and the
+other three words of that entry are served from the copy.
 
 Count latency
 ~~~~~~~~~~~~~
@@ -559,6 +567,9 @@ Chain 3 also holds the falling-edge MISO flops. They must come before every
 rising-edge flop of that chain, because a falling-edge flop fed by a
 rising-edge one takes the new bit in the same cycle and a bit is lost.
 
+In revision 2 two spare flops outside the chains hold flow-table state, and
+scan does not cover them (see Revision 2).
+
 Trial synthesis
 ---------------
 
@@ -730,6 +741,8 @@ clock pins onto the taps, which it cannot do on a dont_touch cell. Spare
 cells are named ``spare_*``, and the floorplan check fails if a chain takes
 one. They add 8,941 um2, which raised utilization after stitching
 from 53.3% to 53.6% in runs l15 and l16 (decap and fill left out).
+Revision 2 reconnects eight of these cells, and one tie-low takes a gate
+input (see Revision 2).
 
 Antenna protection
 ~~~~~~~~~~~~~~~~~~
@@ -889,3 +902,195 @@ slew at the typical corner to 154.36 ps, over the sign-off limit of 150 ps.
 The flow times only the slow and fast corners, so the typical corner's
 clock slew is judged by the sign-off command alone; each round lists the
 five worst clock pin slews at the slow corner in its log.
+
+Revision 2
+----------
+
+Revision 2 (release 1.2) is a metal-only functional ECO on the release 1.1
+database (commit f6d60c0, run l16). The base layers are those of 1.1. No cell
+is added, removed, moved or resized, and only spare cells are reconnected.
+Two things change at the ports: the flow table's handling of errored frames
+and the ID register. The RTL, model and testbench of 1.1 stay as they are,
+so that make rebuilds the 1.1 database, and the changes of revision 2 are
+patches that make applies to a copy of them.
+
+Errored frames in the flow table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.1 every complete, non-runt frame updates its flow entry, and a frame
+whose D_ID and S_ID miss the entry replaces it. A CRC error can lie in the
+header, so the address pair of an errored frame may never have existed, and
+in 1.1 such a frame evicts a live flow. In revision 2 an errored frame whose
+D_ID and S_ID do not match the valid entry at its index leaves the entry
+unchanged (tag, class, frame count and word count), and an invalid entry
+stays invalid. An errored frame that matches is counted as before and sets
+the class. A good frame is handled as in 1.1. Errored is the bit that
+selects the counter set (CRC error, or an aborted or invalid EOF). The
+interface note gives the outcome of every case.
+
+The update request now carries the frame's errored bit
+(``request_errored``, bit 0 of the counter set), and the merge stage's tag
+compare is held into the write stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loaded with
+     - when
+     - reset
+   * - ``errored_q``
+     - ``request_errored``
+     - with the other request fields, on ``request_valid``
+     - ``rst_n``, not the monitor reset
+   * - ``tag_miss_q``
+     - ``!flow_hit`` of the merge stage
+     - every cycle
+     - none, like the merge registers
+
+The write stage then forms its macro controls as follows::
+
+    write_kept  = write_q && !(errored_q && tag_miss_q)
+    tag_write   = clear_active || write_kept
+    count_write = clear_active || write_kept
+    tag_enable  = tag_write || issue_q || snapshot_issue
+
+``flow_hit`` is 0 for an invalid entry, so an errored frame never writes one.
+On an errored miss the tag macro is not enabled in the write cycle (A_MEN,
+A_WEN and A_REN are 0) and neither count macro is written. The addresses,
+the write data and ``retire`` still follow ``write_q``, so every frame
+retires its flow update in the same cycle as in 1.1, and the count latency
+and MAX_LATENCY keep their definitions and figures. ``errored_q`` is used
+only together with ``write_q``, which the monitor reset clears. The clear
+sweep, the snapshot reads of the SPI bridge and the monitor reset behave as
+in 1.1.
+
+Revision ID
+~~~~~~~~~~~
+
+ID (address 0x0000) reads 0x46434D01 in release 1.1 and 0x46434D02 in
+revision 2. The low byte is the silicon revision, and software tells the
+two apart by it. Only bits 1:0 of the register-map value in the SPI bridge
+change.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The ECO stage reads the 1.1 final database and wires the new function from
+spare cells. It checks every cell and net that it touches against the 1.1
+netlist, and stops on a mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - type
+     - use
+   * - ``spare_29_flop``
+     - sg13g2_sdfrbpq_1
+     - ``errored_q``, with ``RESET_B`` moved from its tie to the branch of the core reset tree whose nearest reset pin is closest
+   * - ``spare_58_mux2``
+     - sg13g2_mux2_1
+     - load enable of ``errored_q``: takes the frame's errored bit while its select, the request's load enable (``!request_valid``, the net that loads ``class_q``), is low, and holds ``errored_q`` otherwise
+   * - ``spare_14_flop``
+     - sg13g2_sdfrbpq_1
+     - ``tag_miss_q``, from the buffered NAND4 that the merge stage reads as ``!flow_hit``, ``RESET_B`` left on its tie
+   * - ``spare_14_nand2``
+     - sg13g2_nand2_1
+     - ``!(errored_q & tag_miss_q)``
+   * - ``spare_9_nand2``, ``spare_9_inv``
+     - sg13g2_nand2_1, sg13g2_inv_2
+     - ``write_kept``, into input A of the write node's NOR2 in place of ``write_q``
+   * - ``spare_34_nor2``, ``spare_34_inv``
+     - sg13g2_nor2_1, sg13g2_inv_2
+     - ID bit 1: the address-0 decode ORed with the TERM_COUNT term of that bit
+   * - tie-low of group 54
+     - sg13g2_tielo
+     - takes the ID term of bit 0, the A21OI input that the address-0 decode drove
+
+The 1.1 netlist forms ``count_write = clear_active | write_q`` in one NOR2
+and an inverter, whose buffers drive all seven macro pins that follow the
+flow write: A_MEN, A_WEN and A_REN of the tag macro, and B_MEN and B_WEN of
+both count macros. ``write_kept`` drives input A of that NOR2 in place of
+``write_q``, so the existing inverter and buffers still drive the seven
+pins, no spare gate drives a macro net, and the netlist matches the patched
+RTL pin for pin. ``retire`` keeps its own connection to ``write_q``.
+
+The ECO changes 22 nets:
+
+* the eight new nets
+* seven nets that gain or lose a pin: the errored bit, the request's load
+  enable, ``!flow_hit``, the buffered ``write_q``, the core reset branch and
+  the two address decodes
+* the seven tie nets of the spare groups used (groups 9, 14, 29, 34, 54 and 58)
+
+Routing
+~~~~~~~
+
+Only the changed nets are routed, and every other net keeps its 1.1 wiring.
+The flow's own ECO method reroutes about 2,400 untouched nets, among them
+the receive and transmit lanes and the SRAM read data (Kultarr-FCM design
+review, case E1), and no cell could repair what that moves. We follow
+instead the method of the sign-off command's closing notes (section ECOs).
+
+* A scratch session reads the patched DEF and holds every unchanged net as
+  special wiring, the router's RECT patches included, so that the router
+  treats it as fixed metal.
+* A changed net keeps its 1.1 wiring, less the branch to any pin that it
+  lost, and only its new branches are routed. The tie nets of the spare
+  groups used run over the pins that the ECO takes, so they are routed again
+  whole.
+* Routing is on Metal1 to Metal5. Antennas are repaired by layer changes
+  only (``repair_antennas -jumper_only``), because a diode would be a new
+  cell. The stage fails on any router marker left and on any change in the
+  cell count.
+* The wiring of the changed nets is spliced into the patched DEF, in which
+  every other net keeps its 1.1 statement character for character. The
+  final stage counts antenna violations again on the whole nets.
+* Metal fill is drawn again by the flow's own GDS recipe.
+
+Scan
+~~~~
+
+Both spare flops are scan flops outside the chains, with ``SCD`` and
+``SCE`` still tied low, and we do not stitch them. ``errored_q`` and
+``tag_miss_q`` are neither controllable nor observable by scan, so stuck-at
+faults on them and on the gating logic that only they feed are not covered
+by the scan test. The chains, their lengths and their order are as in 1.1,
+and ``make scan-shift`` checks them on the ECO layout.
+
+Sign-off and verification
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 is signed off as its own level, ``kultarr_fcm_eco1``, under the
+chip's locked limits, unchanged. Its configuration reads the design
+description of the patched copy, and its synthesized netlist is the patched
+RTL resynthesized with the flow's settings, so that equiv compares the ECO
+layout with the new function. Its [frozen] table starts from the 1.1 final
+database and keeps base_layers, pins, pin_order, outline and clock_tree. Its
+goals are zero cells added, removed, resized and moved, and nets_rerouted at
+most the changed nets.
+
+The final stage of the ECO reports setup and hold slack and slew at the
+seven macro pins and at the D pins of the two ``map_value_q`` registers,
+whose next state changed for the ID, and the worst slew on each changed
+net. The receive hold and spread, the transmit spread and the SRAM read
+paths are checked again on the ECO layout (sign-off timing and
+``make lane-skew``), although the wiring that sets them is held.
+
+The reference model takes the revision as a parameter, with the ID of each
+revision. The testbench adds the run ``errored`` (``+test=errored``):
+
+* errored misses on valid and invalid entries, errored hits and a good miss
+  after an errored miss, and the ID read
+* 800 back-to-back minimum frames alternating good and errored on one index,
+  with snapshot reads stepped a core cycle at a time around the errored
+  update
+* an errored frame, then a good one of the same flow, stepped across the end
+  of the clear sweep after a monitor reset
+* monitor resets and ``rst_n`` pulses stepped a core cycle at a time through
+  the update of an errored miss
+
+The workload includes errored frames that miss valid entries. The release
+run of revision 2 has not been made yet, so no slack or count figure of
+revision 2 is given here. They will be those of that run.
