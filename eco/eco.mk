@@ -136,3 +136,17 @@ eco-bench: $(ECO_BENCH)/obj/sim $(ECO_BENCH)/preset/sim
 	    echo "bench $$test seed $$seed: FAIL"; grep 'BENCH FAIL' $$log | head -5; status=1; \
 	  fi; \
 	done; exit $$status
+
+# LAYOUT PICTURE
+# The 1.1 picture of cells by unit, with the changed nets drawn over it: the wiring that they kept
+# in grey and their new branches in green.
+.PHONY: eco-picture
+
+eco-picture: $(ECO)/kultarr_fcm_eco1.png
+
+$(ECO)/kultarr_fcm_eco1.png: $(ECO_FLOW)/final.odb flow/picture_boxes.tcl flow/picture.py eco/picture_nets.py
+	PICTURE_DB=$< PICTURE_BOXES=$(ECO)/picture_boxes.txt $(OPENROAD) flow/picture_boxes.tcl
+	python3 eco/picture_nets.py $(ECO_FLOW)/final.def $(ECO_FLOW)/changed_nets.txt $(ECO_FLOW)/2_route_kept.json \
+	  $(ECO)/picture_boxes.txt
+	klayout -zz -rd box_file=$(ECO)/picture_boxes.txt -rd png_file=$@ -rd image_height=$(PICTURE_HEIGHT) \
+	  -r flow/picture.py

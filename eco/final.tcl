@@ -8,6 +8,9 @@ set results [file dirname $::env(STAGE_OUT)]
 # The changed nets are whole again here, kept wiring and new branches together.
 set violations [check_antennas -report_file $results/3_eco_antennas.rpt]
 puts "eco: $violations nets over the antenna ratio"
+if {$violations} {
+  error "eco: $violations nets over the antenna ratio, see $results/3_eco_antennas.rpt"
+}
 
 # FINAL VIEWS
 write_db $::env(STAGE_OUT)
@@ -54,7 +57,10 @@ foreach name $changed {
   set worst 0.0
   set count 0
   foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
-    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
     incr count
   }
   puts [format "%-40s %5d %9.3f" $name $count $worst]

@@ -233,26 +233,35 @@ for name in changed:
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 
-    # The kept wiring becomes one pin of the net, and the old pins leave it for this session,
-    # so that the router joins the new pins to the kept wiring and touches nothing else.
+    # The kept shape nearest to each new pin becomes a pin of the net, the rest of the kept wiring
+    # is held as the net's special wiring, and the old pins leave the net for this session, so
+    # that the router joins each new pin to the kept wiring by the shortest branch.
+    shapes = [shape for item in kept for shape in item["shapes"]]
     if kept and gained:
         for iterm in old_pins:
             iterm.disconnect()
+        taps_used = set()
+        for inst, pin_name in gained:
+            for layer, x_low, y_low, x_high, y_high in pin_shapes(inst, pin_name)[:1]:
+                x, y = (x_low + x_high) // 2, (y_low + y_high) // 2
+                taps_used.add(min(range(len(shapes)), key=lambda index: (
+                    max(shapes[index][1] - x, 0, x - shapes[index][3])
+                    + max(shapes[index][2] - y, 0, y - shapes[index][4]))))
         tap = odb.dbBTerm_create(net, f"eco_tap_{name}")
         tap.setIoType("INOUT")
         pin = odb.dbBPin_create(tap)
-        for item in kept:
-            for layer, x_low, y_low, x_high, y_high in item["shapes"]:
-                odb.dbBox_create(pin, db_tech.findLayer(layer), x_low, y_low, x_high, y_high)
+        for index in sorted(taps_used):
+            layer, x_low, y_low, x_high, y_high = shapes[index]
+            odb.dbBox_create(pin, db_tech.findLayer(layer), x_low, y_low, x_high, y_high)
         pin.setPlacementStatus("FIRM")
         taps[name] = tap
-    elif kept:
-        # Nothing to add: the kept wiring is held like any other net's.
+        shapes = [shape for index, shape in enumerate(shapes) if index not in taps_used]
+    if shapes:
         swire = odb.dbSWire_create(net, "ROUTED")
-        for item in kept:
-            for layer, x_low, y_low, x_high, y_high in item["shapes"]:
-                odb.dbSBox_create(swire, db_tech.findLayer(layer), x_low, y_low, x_high, y_high, "NONE")
-        net.setSpecial()
+        for layer, x_low, y_low, x_high, y_high in shapes:
+            odb.dbSBox_create(swire, db_tech.findLayer(layer), x_low, y_low, x_high, y_high, "NONE")
+        if not gained:
+            net.setSpecial()
 
 # PATCHES
 # The path iterator leaves out the router's RECT patches, so they are read from the wire's own

@@ -17,6 +17,8 @@ styles = [
     ("matcher", 0xff7f0e, 0xff7f0e),
     ("lanes", 0x000000, 0x000000),
     ("spares", 0xe377c2, 0xe377c2),
+    ("kept", 0x606060, 0x606060),
+    ("branch", 0x00b000, 0x00b000),
 ]
 
 layout = pya.Layout()

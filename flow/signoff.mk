@@ -18,7 +18,7 @@ ECO_OWN_CHECKS := xcheck scan-shift lane-skew clock-report top-layer passthrough
 
 # The own checks of revision 2 read its layout, netlists, views and patched RTL, and write under
 # build/eco. Its chains are those of 1.1, which the ECO leaves alone.
-ECO_CHECK_VARS = CHECKS=$(ECO)/checks CHECKS_DESIGN=$(ECO)/design.json CHECKS_DB=$(ECO_FLOW)/final.odb \
+ECO_CHECK_VARS = CHECKS=$(ECO)/checks CHECKS_DESIGN=$(ECO)/design.json CHECKS_CHIP_ID=46434D02 CHECKS_DB=$(ECO_FLOW)/final.odb \
   CHECKS_NETLISTS="$(ECO)/1_synth.v $(ECO_FLOW)/final.v" \
   SCAN_SHIFT_ARGS="$(ECO_FLOW)/final.odb $(BUILD)/scan_chains.txt" TOP_LAYER_DB=$(ECO_FLOW)/final.odb \
   PASSTHROUGH=$(ECO)/passthrough_sdf VIEWS=$(ECO_VIEWS) FILL_TIMING_DB=$(ECO_FLOW)/final.odb \

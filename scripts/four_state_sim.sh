@@ -66,7 +66,7 @@ iverilog -g2012 -DFUNCTIONAL -s fcm_xcheck_tb -o "$work/xcheck.vvp" \
   }
 
 status=0
-timeout 300 vvp -n "$work/xcheck.vvp" > "$work/sim.log" 2>&1 || status=$?
+timeout 300 vvp -n "$work/xcheck.vvp" +chip_id=${CHIP_ID:-46434D01} > "$work/sim.log" 2>&1 || status=$?
 cat "$work/sim.log"
 [ "$status" -eq 0 ] || fail "vvp exited with status $status"
 grep -q '^XCHECK ERROR\|^XCHECK FAIL' "$work/sim.log" && fail "unknown or undriven values on the $run design"

@@ -160,6 +160,13 @@ module fcm_xcheck_tb;
   // SEQUENCE
   logic [7:0]  status;
   logic [31:0] data;
+  logic [31:0] chip_id;                    // +chip_id=HEX, the revision's ID
+
+  initial begin
+    if (!$value$plusargs("chip_id=%h", chip_id)) begin
+      chip_id = 32'h4643_4D01;
+    end
+  end
 
   initial begin
     #(RESET_NS / 2.0);
@@ -175,7 +182,7 @@ module fcm_xcheck_tb;
     // Control state read during the clear sweep, which refuses the counter access
     read_register(16'h1000, "COUNTER0", status, data);
     read_register(16'h0000, "ID", status, data);
-    if (status !== 8'h80 || data !== 32'h4643_4D01) begin
+    if (status !== 8'h80 || data !== chip_id) begin
       fail($sformatf("ID reads status %h data %h", status, data));
     end
     read_register(16'h0002, "STATUS", status, data);
