@@ -233,35 +233,42 @@ for name in changed:
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 
-    # The kept shape nearest to each new pin becomes a pin of the net, the rest of the kept wiring
-    # is held as the net's special wiring, and the old pins leave the net for this session, so
-    # that the router joins each new pin to the kept wiring by the shortest branch.
+    # The kept shapes within 60 um of the one nearest to each new pin become a pin of the net,
+    # and the old pins leave the net for this session, so that the router joins each new pin to
+    # the kept wiring by a short branch. The rest of the kept wiring is held under a net of its
+    # own, since the global router skips a net that has special wiring.
     shapes = [shape for item in kept for shape in item["shapes"]]
     if kept and gained:
         for iterm in old_pins:
             iterm.disconnect()
-        taps_used = set()
+        reach = 60 * block.getDbUnitsPerMicron()
+        chosen = set()
         for inst, pin_name in gained:
-            for layer, x_low, y_low, x_high, y_high in pin_shapes(inst, pin_name)[:1]:
-                x, y = (x_low + x_high) // 2, (y_low + y_high) // 2
-                taps_used.add(min(range(len(shapes)), key=lambda index: (
-                    max(shapes[index][1] - x, 0, x - shapes[index][3])
-                    + max(shapes[index][2] - y, 0, y - shapes[index][4]))))
+            layer, x_low, y_low, x_high, y_high = pin_shapes(inst, pin_name)[0]
+            x, y = (x_low + x_high) // 2, (y_low + y_high) // 2
+            nearest = min(shapes, key=lambda shape: max(shape[1] - x, 0, x - shape[3])
+                          + max(shape[2] - y, 0, y - shape[4]))
+            near_x, near_y = (nearest[1] + nearest[3]) // 2, (nearest[2] + nearest[4]) // 2
+            chosen.update(index for index, shape in enumerate(shapes)
+                          if abs((shape[1] + shape[3]) // 2 - near_x)
+                          + abs((shape[2] + shape[4]) // 2 - near_y) <= reach)
         tap = odb.dbBTerm_create(net, f"eco_tap_{name}")
         tap.setIoType("INOUT")
         pin = odb.dbBPin_create(tap)
-        for index in sorted(taps_used):
+        for index in sorted(chosen):
             layer, x_low, y_low, x_high, y_high = shapes[index]
             odb.dbBox_create(pin, db_tech.findLayer(layer), x_low, y_low, x_high, y_high)
         pin.setPlacementStatus("FIRM")
         taps[name] = tap
-        shapes = [shape for index, shape in enumerate(shapes) if index not in taps_used]
+        shapes = [shape for index, shape in enumerate(shapes) if index not in chosen]
+        holder = odb.dbNet_create(block, f"eco_hold_{name}") if shapes else None
+    else:
+        holder = net
     if shapes:
-        swire = odb.dbSWire_create(net, "ROUTED")
+        swire = odb.dbSWire_create(holder, "ROUTED")
         for layer, x_low, y_low, x_high, y_high in shapes:
             odb.dbSBox_create(swire, db_tech.findLayer(layer), x_low, y_low, x_high, y_high, "NONE")
-        if not gained:
-            net.setSpecial()
+        holder.setSpecial()
 
 # PATCHES
 # The path iterator leaves out the router's RECT patches, so they are read from the wire's own
@@ -351,6 +358,10 @@ with open(f"{reports}/2_route_drc.rpt") as handle:
     markers = sum(1 for line in handle if line.strip().startswith("violation type:"))
 print(f"eco route: {markers} router markers")
 tcl(f"write_def {os.environ['STAGE_OUT']}")
+routed = net_entries(open(os.environ["STAGE_OUT"]).read())
+unrouted = [name for name in changed if gained_pins.get(name) and "ROUTED" not in routed.get(name, "")]
+if unrouted:
+    fail(f"no new wiring for {', '.join(unrouted)}")
 with open(os.environ["KEPT_WIRING"], "w") as handle:
     json.dump(kept_wiring, handle, indent=1)
 if markers:
