@@ -22,6 +22,52 @@ transmit lanes black along the west and east core edges, and spare cells
 pink. Gates that flat synthesis left without a unit name are light grey,
 and clock buffers amber.
 
+## Release 1.2: revision 2
+
+**Status: not released.** Revision 2 is built and has passed the sign-off
+command's checks in development run l17, but the release run, `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of one commit, has not been made.
+It rebuilds 1.1 and the ECO and takes more than four hours, so it is the
+first work of the next session.
+
+Revision 2 is a metal-only functional ECO on the release 1.1 database. An
+errored frame whose D_ID and S_ID miss the valid entry at its index leaves
+the entry unchanged, because a CRC error can lie in the header and its
+address pair may belong to no flow; in 1.1 it evicted a live flow. ID reads
+0x46434D02, its low byte being the silicon revision. `doc/interface.rst`
+and the specification's section Revision 2 describe both revisions.
+
+- `rtl/`, `tb/` and `model/` stay as released, so that make still rebuilds
+  the 1.1 database. `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch`
+  are applied by `make eco-sources` to a copy under `build/eco/`, where the
+  patched model writes the bench's cases and `eco/design.py` the design
+  description of `signoff/kultarr_fcm_eco1.toml`.
+- The ECO (`make eco-layout`, `eco-gds`) reads the 1.1 final database.
+  `eco/connect.tcl` wires eight spare cells and moves the errored flop's
+  reset from its tie to the core reset tree. The gate sits on the `write_q`
+  input of the existing `clear_active | write_q` node, so its inverter and
+  buffers still drive all seven macro pins. `eco/route.py` routes only the
+  22 changed nets, on Metal1 to Metal5, in a session that holds every other
+  net as special wiring; each changed net keeps its 1.1 wiring less the
+  branch to any pin it lost. Antennas are repaired by layer changes only.
+  `eco/splice.py` puts the new wiring into the DEF, and the flow's GDS
+  recipe draws the metal fill again.
+- The two spare flops used are outside the scan chains, so scan does not
+  cover them or the gates that only they feed. The chains are those of 1.1.
+- `make signoff` now builds 1.1, then the ECO, runs the sign-off command on
+  both configurations side by side and the own checks on both layouts.
+
+Development run l17 is the ECO on the final database of run l16, run in
+the development build at commit 3a61604, with the sign-off command on
+`signoff/kultarr_fcm_eco1.toml` and the own checks of revision 2 on its
+layout. `runs/revision_2_l17.rst` is its record.
+
+![Revision 2 with its changed nets](doc/kultarr_fcm_eco1.png)
+
+The picture is the layout of run l17 (`make eco-picture`), drawn as the 1.1
+picture is, with the 22 changed nets over it: the wiring that they kept from
+1.1 in grey, their new branches in green.
+
 ## Release 1.1
 
 **Status: signed off.** `make signoff SIGNOFF_ARGS=--record` from a clean
@@ -211,11 +257,26 @@ Closed:
   `term-write-proof`, `bench` and `equivalence` in `make signoff`, each
   seen to fail on its bad input when it was written. Run l16 signed it off
   from a clean clone with every own check passing.
+- Revision 2 as built: the RTL, model and testbench patches in `eco/`, the
+  ECO scripts on the 1.1 database, `signoff/kultarr_fcm_eco1.toml` with its
+  [frozen] table and goals, `make signoff` over both levels, the function
+  checks of both configurations in CI, and the documents. Development run
+  l17 passed the sign-off command's checks listed in the release 1.2
+  section and every own check of revision 2 that it ran.
+- The cause of release 1.1's clock skew rise is analysed in
+  `runs/revision_2_l17.rst` (section Clock skew of release 1.1).
 
 Open:
 
+- Release 1.2: the release run of revision 2 (`make signoff
+  SIGNOFF_ARGS=--record` from a clean clone, both levels) has not been
+  made, so revision 2 is not signed off.
 - `signoff/pending` holds no row, and no target of the specification is
-  unmet.
+  unmet in run l16 (release 1.1) or in development run l17 (revision 2).
+- Beside today's lock, which holds `signoff/kultarr_fcm_eco1.limits.toml`,
+  a rebuild of release 1.0 or 1.1 from its own commit reports that locked
+  file as missing, because those releases were signed off beside the lock
+  of their time.
 
 Weaknesses and checks not run:
 
@@ -226,9 +287,20 @@ Weaknesses and checks not run:
   the slow corner in its log. In development run l15, before the ECO
   rounds stopped sizing flops, the same pin read 154.36 ps.
 - The rxclk skew at the slow corner rose from 0.314 ns (l14) to 0.453 ns
-  (l16) against 0.5 ns, with six spare flops on the rxclk tree, and the
-  core skew is 0.536 ns against 0.6 ns, its latest sink a spare flop (`make
-  clock-report` in run l16). Their causes were not analysed.
+  (l16) against 0.5 ns, and the core skew is 0.536 ns against 0.6 ns (`make
+  clock-report` in run l16; the sign-off command's own measure reads 0.431
+  and 0.399 ns). The spare flops cause both: the rxclk root was placed
+  beside the first pin of the pad net, a spare flop 908 um north of the pad,
+  and 19 spares on the middle_west tap made its subtree a level deeper. The
+  fixes belong to a base-layer release and were not tried
+  (`runs/revision_2_l17.rst`).
+- In revision 2 the two spare flops that hold `errored_q` and `tag_miss_q`
+  are outside the scan chains, so scan covers neither them nor the gates
+  that only they feed.
+- The ECO stage prunes a lost pin's branch and cuts wires back by its own
+  geometry. The router's markers, the sign-off parasitics, antenna, DRC and
+  LVS checks judge the result; no check of the stage's own stands beside
+  them.
 - The decap placement ranks tiles by OpenROAD's static drop with its
   default bump array, not with the pads as sources. The sign-off IR check,
   fed at the pads, judges the drop.
@@ -273,11 +345,11 @@ The project needs these installed tools:
   and Yosys with read_slang built in;
 - the IHP SG13G2 kit under `$PDK_ROOT` (standard cells, I/O cells, SRAM
   macros, KLayout decks and scripts);
-- KLayout, Verilator, Icarus Verilog 13, Python 3, GNU make and bash;
+- KLayout, Verilator, Icarus Verilog 13, Python 3, GNU make, patch and bash;
 - SymbiYosys (`sby`) with Yices and ABC, for the term write proof and the
   mutant equivalence proofs.
 
-`.ci/run` installs make, Python 3 and Icarus Verilog from the distribution
+`.ci/run` installs make, Python 3, Icarus Verilog and patch from the distribution
 where they are missing and stops with a list of any other missing tool.
 
 ## Building and testing
@@ -287,13 +359,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through global placement and scan stitching (which stops
+checks on both configurations side by side (1.1, and revision 2 on the
+patched copy that `make eco-sources` writes), the flow through global placement and scan stitching (which stops
 on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), the floorplan and scan target check on the
 placed design, early sign-off of the constraints on that database, and the
 floorplan check on a bad input, which must fail. Its last line counts the
 steps that passed and failed. On clean clones of commits f6d60c0 and
-61442a6 with an empty HOME it passed 4 of 4 steps.
+61442a6 with an empty HOME it passed 4 of 4 steps. With revision 2 added,
+it passed 4 of 4 on a clean clone of 3a61604 with an empty HOME, in 18 min
+46 s.
 
 Other targets:
 
@@ -301,7 +376,11 @@ Other targets:
 |---|---|
 | `make place` | synthesis to `build/flow/8_place.odb` |
 | `make final` | clock trees, routing, two ECO rounds, fill and GDS to `build/flow/final.gds` |
-| `make signoff` | every stage, the sign-off command, the hand-off views and every own check |
+| `make signoff` | every stage of 1.1 and the ECO of revision 2, the sign-off command on both configurations, the hand-off views and every own check of both layouts |
+| `make eco-sources` | the patched copy of the RTL, model and testbench of revision 2 under `build/eco/`, its cases and its design description |
+| `make eco-synth` | the patched RTL synthesized, the reference of revision 2's equivalence check |
+| `make eco-layout`, `make eco-gds` | the metal-only ECO on `build/flow/final.odb` to `build/eco/flow/final.odb` and its GDS |
+| `make eco-views`, `make eco-bench`, `make eco-picture` | revision 2's hand-off views, its bench on the patched copy, and its picture |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/` |
 | `make view-check` | pins of LEF, Liberty and netlist agree; each mode's SDC reads cleanly with netlist and SPEF in a fresh timing session per corner |
 | `make check-own` | four-state simulation, scan shift, lane skew, clock report, layers above Metal5 |
@@ -329,6 +408,7 @@ is rebuilt from the committed files.
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | synthesis settings, the Tcl stages and the views |
 | `scripts/` | the project's own checks and measurements |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `eco/` | revision 2: the patches, the ECO stages and their make fragment |
 | `doc/` | specification, interface, review, integration, timing budgets |
 | `runs/` | the table of runs and a record of each run that decided something |
