@@ -187,6 +187,44 @@ The sign-off command on ``kultarr_fcm_eco1``, against run l16 on
      - lines 99.435% (704 of 708), branches 99.317%
      - lines 99.438% (708 of 712), branches 99.317%
 
+The sign-off command ran every check in 59 min (DRC 3,522 s on ten jobs) and
+ended in ``SIGNOFF FAIL kultarr_fcm_eco1 (not signed off): 30 passed; failed:
+record; not applicable: rebuilt, levels, faults``. The one failure is
+``record``: ``runs/signoff.csv has no row for kultarr_fcm_eco1: run once with
+--record, and commit it``. The release run passes ``--record`` and writes
+that row. The other checks on revision 2, against l16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - l16 (1.1)
+     - l17 (revision 2)
+   * - DRC with density rules
+     - clean
+     - clean, 863 rules (3 of 3 items)
+   * - LVS
+     - 26 of 26
+     - 26 of 26: 159,290 instances, 43,765 nets, 58 ports, 0 opens, 0 shorts
+   * - antennas (sign-off; stricter reading)
+     - 0; 190.7
+     - 0; 190.7
+   * - static IR drop, VDD and VSS
+     - 0.27%, 0.20%
+     - 0.270%, 0.205%
+   * - gate-level simulation
+     - 22 of 22
+     - 24 of 24, ``errored`` on both netlists
+   * - power, workload traffic window
+     - 64.8 mW
+     - 64.9 mW
+   * - cell area
+     - 784,784 um2
+     - 784,784 um2
+   * - count latency (goal)
+     - 28 cycles
+     - 28 cycles
+
 The worst hold path of l16 at the fast corner, ``class_q[1]`` to the tag
 macro's ``A_DIN[49]``, no longer sets the figure; none of its nets changed,
 and we put the 9 ps down to coupling to new wiring near it, without having
@@ -271,9 +309,12 @@ Not checked
 
 - Run l17 is a development run on a copy of l16's database. The release run
   from a clean clone has not been made.
-- The flow's antenna checker reads 0 on the spliced layout; the sign-off
-  antenna check and ``make antenna-strict`` on the ECO GDS are reported in
-  the README once they have run.
+- While the make fragment was written, a target named ``eco`` merged with
+  the flow's own ``eco`` target and started a rebuild of the 1.1 stages in
+  the folder of run l16; it was stopped in global placement. Stages 1 to 6
+  of that folder are from the rebuild, and its ``final.odb``, ``final.def``,
+  ``final.v`` and ``final.gds``, which l17 copied, are l16's. The targets
+  are now ``eco-layout`` and ``eco-gds``.
 - The pruning of a lost pin's branch and the cut-back of wires were judged
   by the router's markers, the parasitics check and the sign-off decks, not
   by a check of their own.

@@ -24,3 +24,4 @@ l13,f61f618,record,0.267,0.000,0.073,0,,763276,every stage rebuilt with the lane
 l14,a348f6b,signoff,0.267,0.000,0.073,0,0,763276,release 1.0: make signoff from a clean clone beside the locked limits; SIGNOFF PASS with 30 checks; every own check passes
 l15,d21dd45,signoff,0.877,0.000,0.084,0,0,782043,release 1.1 development run: make signoff --record; stages to detailed route at 2f78d22; SIGNOFF FAIL on one clock pin slew at typ (154.36 ps); every own check passes
 l16,f6d60c0,signoff,0.892,0.000,0.078,0,0,784784,release 1.1: make signoff --record from a clean clone beside the locked limits; SIGNOFF PASS with 29 checks (record written; not compared); worst typ clock pin slew 137.75 ps; every own check passes
+l17,3a61604,signoff,0.892,0.000,0.087,0,0,784784,revision 2 development run: ECO on a copy of l16's final database; 22 nets rerouted and no cell changed; sign-off 30 passed with record failed for want of a --record row; every own check of revision 2 passes

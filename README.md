@@ -24,8 +24,10 @@ and clock buffers amber.
 
 ## Release 1.2: revision 2
 
-**Status: not released.** Revision 2 is built and has passed the sign-off
-command's checks in development run l17, but the release run, `make signoff
+**Status: not released, not signed off.** Revision 2 is built, and in
+development run l17 it passed every check of the sign-off command but
+`record`, which wants the row of `runs/signoff.csv` that a run with
+`--record` writes, and every own check. The release run, `make signoff
 SIGNOFF_ARGS=--record` from a clean clone of one commit, has not been made.
 It rebuilds 1.1 and the ECO and takes more than four hours, so it is the
 first work of the next session.
@@ -61,6 +63,47 @@ Development run l17 is the ECO on the final database of run l16, run in
 the development build at commit 3a61604, with the sign-off command on
 `signoff/kultarr_fcm_eco1.toml` and the own checks of revision 2 on its
 layout. `runs/revision_2_l17.rst` is its record.
+
+Figures of run l17, beside release 1.1's (run l16). Timing is on the sign-off
+command's extraction; lane, clock and fill figures come from the project's
+scripts on the ECO layout with that extraction.
+
+| target | limit | l16 (1.1) | l17 (revision 2) | state |
+|---|---|---|---|---|
+| cells added, removed, resized, moved | 0 each | | 0, 0, 0, 0 | met |
+| nets rerouted | at most the 22 changed nets | | 22 | met |
+| base layers, pins, pin order, outline, clock tree | unchanged | | 0 changes each | met |
+| equivalence with the patched RTL resynthesized | proved | | 6 of 6 items | met |
+| setup, every mode and corner | WNS >= 0 | +0.892 ns | +0.892 ns, same path | met |
+| hold, every mode and corner | WNS >= 0 | +0.078 ns | +0.087 ns | met |
+| setup and hold on the kit's 0.1.4 Liberty | WNS >= 0 | +0.530 / +0.057 ns | +0.530 / +0.059 ns | met |
+| setup and hold with metal fill | WNS >= 0 | +0.853 / +0.087 ns | +0.853 / +0.087 ns (4.05% more wire capacitance) | met |
+| seven macro pins after the write node | slack >= 0, Liberty slew | | setup +2.642 to +3.701 ns, slew 0.145 to 0.366 ns | met |
+| `map_value_q[1:0]` | slack >= 0 | | setup +2.138 / +2.329 ns | met |
+| changed nets' slew | 2.507 ns (Liberty) | | worst 1.260 ns (`_06435_`) | met |
+| rxclk, core insertion and skew, slow | 3.5 ns; 0.5, 0.6 ns | 2.381 / 0.453, 2.972 / 0.536 ns | the same | met |
+| receive spread; transmit spread, window | 0.5; 0.8 ns; 3.0 and 1.5 ns | 0.142 / 0.031; 0.312 / 0.366 ns | the same | met |
+| clock slew at typical | 150 ps | 137.75 ps | 137.75 ps | met |
+| pass-through latency with SDF delays | constant, at most 4 rxclk cycles | 2.5 cycles | 2.5 cycles; margins as in l16 | met |
+| count latency (bench) | at most 38 core cycles | 28 | 28, the workload with errored frames | met |
+| coverage; mutants | 90%; 26 of 30, 14 of 20 | 99.4% / 99.3%; 28, 18 | 99.4% / 99.3%; 28, 18 (CI) | met |
+| scan shift; four-state reset | 4 chains; no unknown output | pass | pass (the two ECO flops are outside the chains) | met |
+| gate-level simulation | every run from three random starts and all ones | 22 of 22 | 24 of 24, `errored` included | met |
+| antennas | none; no gate over 200 in the stricter reading | 0; 190.7 | 0; 190.7 | met |
+| static IR drop per rail | 2% | 0.27% / 0.20% | 0.27% / 0.20% | met |
+| DRC with density rules; LVS | clean | clean; 26 of 26 | clean (3 of 3); 26 of 26 | met |
+| power, workload traffic window | recorded | 64.8 mW | 64.9 mW | recorded |
+
+The sign-off command's verdict on l17 is `SIGNOFF FAIL kultarr_fcm_eco1 (not
+signed off): 30 passed; failed: record; not applicable: rebuilt, levels,
+faults` (`runs/signoff_l17.txt`). Every check passed but `record`, which
+reports that `runs/signoff.csv` has no row for `kultarr_fcm_eco1` yet: the
+release run writes that row with `--record`, as run l16 did for 1.1. The
+own checks of revision 2 on the l17 layout all passed: `xcheck`,
+`scan-shift`, `lane-skew` (`runs/lane_skew_l17.txt`), `clock-report`,
+`top-layer`, `passthrough-sdf`, `view-check`, `view-check-kit`,
+`fill-timing`, `antenna-strict` and `eco-bench`. The ECO's own report of
+the macro pins and changed nets is `runs/eco_final_l17.txt`.
 
 ![Revision 2 with its changed nets](doc/kultarr_fcm_eco1.png)
 
