@@ -340,6 +340,10 @@ Weaknesses and checks not run:
 - In revision 2 the two spare flops that hold `errored_q` and `tag_miss_q`
   are outside the scan chains, so scan covers neither them nor the gates
   that only they feed.
+- The mutants that survive on the patched RTL are the four of 1.1, in
+  modules that the patch does not touch. `runt_carry` runs in `make
+  eco-bench` and catches the runt bit on the patched copy too, but the
+  equivalence proofs of `make equivalence` were run on the 1.1 RTL only.
 - The ECO stage prunes a lost pin's branch and cuts wires back by its own
   geometry. The router's markers, the sign-off parasitics, antenna, DRC and
   LVS checks judge the result; no check of the stage's own stands beside
