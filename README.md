@@ -414,9 +414,9 @@ placed design, early sign-off of the constraints on that database, and the
 floorplan check on a bad input, which must fail. Its last line counts the
 steps that passed and failed. On clean clones of commits f6d60c0 and
 61442a6 with an empty HOME it passed 4 of 4 steps. With revision 2 added,
-it passed 4 of 4 on a clean clone of 3a61604 with an empty HOME, in 18 min
-46 s. The commits after it change documents and run records and add
-`scripts/clock_sinks.tcl`, which no target calls.
+it passed 4 of 4 on clean clones of 3a61604 (18 min 46 s) and 2800f9d
+(14 min 55 s) with an empty HOME. The commits after 2800f9d change only this
+README.
 
 Other targets:
 
