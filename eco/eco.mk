@@ -38,7 +38,7 @@ $(ECO)/1_synth.v: $(ECO)/design.json $(SDC_FILE) flow/config.mk
 	rm -rf $(ECO_ORFS)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_ORFS) \
 	  PROJECT_ROOT=$(CURDIR) NUM_CORES=4 \
-	  VERILOG_FILES="$(abspath $(ECO)/rtl/fcm_pkg.sv) $$(ls $(abspath $(ECO))/rtl/*.sv | grep -v /fcm_pkg.sv)" \
+	  VERILOG_FILES="$(abspath $(ECO)/rtl/fcm_pkg.sv) $$(ls $(abspath $(ECO))/rtl/*.sv | grep -v /fcm_pkg.sv | tr "\n" " ")" \
 	  $(ECO_ORFS)/results/ihp-sg13g2/kultarr_fcm/base/1_2_yosys.v
 	cp $(ECO_ORFS)/results/ihp-sg13g2/kultarr_fcm/base/1_2_yosys.v $@
 

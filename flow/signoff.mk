@@ -1,11 +1,12 @@
 # SIGN-OFF
 # Rebuilds every stage that is out of date up to the final GDS of 1.1, then the metal-only ECO of
-# revision 2 on it, runs the sign-off command on both configurations side by side, builds the
-# hand-off views of both, then runs the project's own checks on each layout. A failing own check
-# whose name (1.1) or eco1-name (revision 2) stands as a key in signoff/pending is reported as
-# open. The recipe fails if either sign-off fails, the views fail or an unlisted own check fails.
-# The stricter antenna reading takes about 50 minutes on one core for each GDS. Both start beside
-# the sign-off commands and are waited for after the other own checks.
+# revision 2 on it, and runs the two levels side by side. Each level runs its sign-off command and,
+# as soon as that command has written its parasitics, builds its hand-off views and runs its own
+# checks on those parasitics while the command's DRC and the rest go on. A failing own check whose
+# name (1.1) or eco1-name (revision 2) stands as a key in signoff/pending is reported as open. The
+# recipe fails if either sign-off fails, the views fail or an unlisted own check fails. The
+# stricter antenna reading takes about 50 minutes on one core for each GDS. Both start beside the
+# sign-off commands and are waited for at the end.
 SIGNOFF_OUT := build/signoff/kultarr_fcm
 ECO_SIGNOFF_OUT := build/signoff/kultarr_fcm_eco1
 SIGNOFF_LOGS := build/signoff/logs
@@ -31,16 +32,17 @@ SIGNOFF_ARGS ?=
 # itself would run under make -n, and this one starts the whole sign-off run.
 OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# One level's own checks: LEVEL, the pending prefix, the check list and the make variables.
+# One level's own checks: LEVEL, the pending prefix, the check list, the make variables and the
+# file that collects their verdicts.
 define own_checks
 for check in $(3); do \
   if $(OWN_MAKE) $$check $(4) CHECKS_SPEF_slow=$$spef_slow_$(1) CHECKS_SPEF_fast=$$spef_fast_$(1) \
       > $(SIGNOFF_LOGS)/$(2)$$check.log 2>&1; then \
-    echo "PASS  $(2)$$check" >> $(SIGNOFF_LOGS)/own.txt; \
+    echo "PASS  $(2)$$check" >> $(5); \
   elif grep -qE "^$(2)$$check[[:space:]]" signoff/pending; then \
-    echo "OPEN  $(2)$$check, listed in signoff/pending" >> $(SIGNOFF_LOGS)/own.txt; \
+    echo "OPEN  $(2)$$check, listed in signoff/pending" >> $(5); \
   else \
-    echo "FAIL  $(2)$$check, see $(SIGNOFF_LOGS)/$(2)$$check.log" >> $(SIGNOFF_LOGS)/own.txt; \
+    echo "FAIL  $(2)$$check, see $(SIGNOFF_LOGS)/$(2)$$check.log" >> $(5); \
     status=1; \
   fi; \
 done
@@ -59,39 +61,51 @@ endef
 
 define built_view
 if $(OWN_MAKE) $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
-  echo "PASS  $(1)" >> $(SIGNOFF_LOGS)/own.txt; \
+  echo "PASS  $(1)" >> $(2); \
 else \
-  echo "FAIL  $(1), see $(SIGNOFF_LOGS)/$(1).log" >> $(SIGNOFF_LOGS)/own.txt; \
+  echo "FAIL  $(1), see $(SIGNOFF_LOGS)/$(1).log" >> $(2); \
   status=1; \
 fi
+endef
+
+# One level in a subshell: LEVEL, configuration, the command's output folder, its log name, the
+# views target, the pending prefix, the check list and the make variables. The own checks start
+# once the command prints its parasitics verdict, or once it has ended without one, and read the
+# SPEF files that it wrote (none, if it wrote none). The subshell fails if the command fails or a
+# view or an unlisted own check fails.
+define level_run
+( status=0; \
+  signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(4).log 2>&1 & command=$$!; \
+  while kill -0 $$command 2> /dev/null && ! grep -qE '^[A-Z/]+ +parasitics ' $(SIGNOFF_LOGS)/$(4).log; do \
+    sleep 20; \
+  done; \
+  for corner in slow fast; do \
+    spef=$(3)/parasitics/$${corner}_$$( [ $$corner = slow ] && echo 1p08V_125C || echo 1p32V_m40C ).spef; \
+    [ -f $$spef ] || spef=; \
+    eval spef_$${corner}_$(1)=$$spef; \
+  done; \
+  $(call built_view,$(5),$(SIGNOFF_LOGS)/own_$(1).txt); \
+  $(call own_checks,$(1),$(6),$(7),$(8),$(SIGNOFF_LOGS)/own_$(1).txt); \
+  wait $$command || status=1; \
+  exit $$status )
 endef
 
 .PHONY: signoff views pad-table
 
 signoff: $(BUILD)/final.gds
 	mkdir -p $(SIGNOFF_LOGS)
-	rm -f $(SIGNOFF_LOGS)/own.txt
+	rm -f $(SIGNOFF_LOGS)/own.txt $(SIGNOFF_LOGS)/own_base.txt $(SIGNOFF_LOGS)/own_eco.txt
 	$(OWN_MAKE) eco-sources eco-synth eco-gds 2>&1 | tee $(SIGNOFF_LOGS)/eco.log
 	status=0; \
 	$(OWN_MAKE) antenna-strict > $(SIGNOFF_LOGS)/antenna-strict.log 2>&1 & antenna_strict=$$!; \
 	$(OWN_MAKE) antenna-strict $(ECO_CHECK_VARS) > $(SIGNOFF_LOGS)/eco1-antenna-strict.log 2>&1 & \
 	  eco_antenna_strict=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & eco=$$!; \
+	$(call level_run,base,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),signoff,views,,$(OWN_CHECKS),) & base=$$!; \
+	$(call level_run,eco,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),signoff_eco1,eco-views,eco1-,$(ECO_OWN_CHECKS),$(ECO_CHECK_VARS)) & \
+	  eco=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	for level in base eco; do \
-	  out=$(SIGNOFF_OUT); [ $$level = eco ] && out=$(ECO_SIGNOFF_OUT); \
-	  for corner in slow fast; do \
-	    spef=$$out/parasitics/$${corner}_$$( [ $$corner = slow ] && echo 1p08V_125C || echo 1p32V_m40C ).spef; \
-	    [ -f $$spef ] || spef=; \
-	    eval spef_$${corner}_$$level=$$spef; \
-	  done; \
-	done; \
-	$(call built_view,views); \
-	$(call built_view,eco-views); \
-	$(call own_checks,base,,$(OWN_CHECKS),); \
-	$(call own_checks,eco,eco1-,$(ECO_OWN_CHECKS),$(ECO_CHECK_VARS)); \
+	cat $(SIGNOFF_LOGS)/own_base.txt $(SIGNOFF_LOGS)/own_eco.txt > $(SIGNOFF_LOGS)/own.txt || status=1; \
 	$(call waited_check,$$antenna_strict,antenna-strict); \
 	$(call waited_check,$$eco_antenna_strict,eco1-antenna-strict); \
 	for log in signoff signoff_eco1; do \
