@@ -116,9 +116,9 @@ Revision 2
 
 Rows E1 to E4 are the faults found in the plan of revision 2. The fixes
 below are as built, and as the specification describes them under
-Revision 2. The last column names the check that covers each row. The
-release run of revision 2 has not been made yet, and the results of the
-development runs are in the run record of release 1.2.
+Revision 2. The last column names the check that covers each row. Each
+of those checks passed in the release run of revision 2 (run l19), whose
+record is ``runs/release_1.2.rst``.
 
 .. list-table::
    :header-rows: 1

@@ -1092,8 +1092,7 @@ revision. The testbench adds the run ``errored`` (``+test=errored``):
   the update of an errored miss
 
 The workload includes errored frames that miss valid entries. The release
-run of revision 2 has not been made yet. Development run l17, the ECO on the
-final database of run l16, gives its figures in its run record: 22 nets
+run of revision 2, run l19, gives its figures in its run record: 22 nets
 rerouted and no cell added, removed, resized or moved, setup slack +2.64 to
 +3.70 ns at the seven macro pins at the slow corner, and the same worst setup
-slack (+0.892 ns) and lane and clock figures as run l16.
+slack (+0.892 ns) and lane and clock figures as release 1.1 (run l16).

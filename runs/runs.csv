@@ -25,3 +25,5 @@ l14,a348f6b,signoff,0.267,0.000,0.073,0,0,763276,release 1.0: make signoff from 
 l15,d21dd45,signoff,0.877,0.000,0.084,0,0,782043,release 1.1 development run: make signoff --record; stages to detailed route at 2f78d22; SIGNOFF FAIL on one clock pin slew at typ (154.36 ps); every own check passes
 l16,f6d60c0,signoff,0.892,0.000,0.078,0,0,784784,release 1.1: make signoff --record from a clean clone beside the locked limits; SIGNOFF PASS with 29 checks (record written; not compared); worst typ clock pin slew 137.75 ps; every own check passes
 l17,3a61604,signoff,0.892,0.000,0.087,0,0,784784,revision 2 development run: ECO on a copy of l16's final database; 22 nets rerouted and no cell changed; sign-off 30 passed with record failed for want of a --record row; every own check of revision 2 passes
+l18,9b03cc0,eco-synth,,,,,,,first release 1.2 run: make signoff --record from a clean clone; 1.1 stages rebuilt with l16's DEF and netlist; stopped at make eco-synth (patched RTL file list read as one name)
+l19,28d0184,signoff,0.892,0.000,0.087,0,0,784784,release 1.2: make signoff --record from a clean clone beside the locked limits; SIGNOFF PASS kultarr_fcm (29) and kultarr_fcm_eco1 (30; record written); every own check of both levels passes; ECO layout equals l17's

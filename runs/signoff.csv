@@ -19,3 +19,23 @@ kultarr_fcm,setup_slack_ns,0.891509
 kultarr_fcm,synth_cells,39809
 kultarr_fcm,timed_endpoints,35138
 kultarr_fcm,wire_length_um,3.73332e+06
+kultarr_fcm_eco1,bench_count_latency_cycles,28
+kultarr_fcm_eco1,bench_passthrough_halfwords,93353
+kultarr_fcm_eco1,bench_passthrough_latency_cycles,2.5
+kultarr_fcm_eco1,bench_passthrough_latency_ns,47.06
+kultarr_fcm_eco1,bench_traffic_end_ns,238687
+kultarr_fcm_eco1,bench_traffic_start_ns,157386
+kultarr_fcm_eco1,cell_area_um2,784784
+kultarr_fcm_eco1,core_area_um2,2.75376e+06
+kultarr_fcm_eco1,die_area_um2,5.86432e+06
+kultarr_fcm_eco1,excepted_endpoints,17132
+kultarr_fcm_eco1,exceptions,35
+kultarr_fcm_eco1,hold_slack_ns,0.087255
+kultarr_fcm_eco1,max_delays_ns,58.3333
+kultarr_fcm_eco1,multicycles,3
+kultarr_fcm_eco1,period_ns,8.3333
+kultarr_fcm_eco1,power_mw,64.9254
+kultarr_fcm_eco1,setup_slack_ns,0.89161
+kultarr_fcm_eco1,synth_cells,39852
+kultarr_fcm_eco1,timed_endpoints,35144
+kultarr_fcm_eco1,wire_length_um,3.73675e+06

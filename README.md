@@ -24,26 +24,27 @@ and clock buffers amber.
 
 ## Release 1.2: revision 2
 
-**Status: not released, not signed off.** Revision 2 is built, and in
-development run l17 it passed every check of the sign-off command but
-`record`, which wants the row of `runs/signoff.csv` that a run with
-`--record` writes, and every own check. The release run, `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of one commit, has not been made.
-It rebuilds 1.1 and the ECO and takes more than four hours, so it is the
-first work of the next session.
+**Status: signed off.** `make signoff SIGNOFF_ARGS=--record` from a clean clone
+of release 1.2 (run l19) ended in `SIGNOFF PASS kultarr_fcm: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record` for 1.1 and `SIGNOFF
+PASS kultarr_fcm_eco1: 30 passed; not applicable: rebuilt, levels, faults,
+record` for revision 2, and every own check passed on both layouts.
 
-Revision 2 is a metal-only functional ECO on the release 1.1 database. An
-errored frame whose D_ID and S_ID miss the valid entry at its index leaves
-the entry unchanged, because a CRC error can lie in the header and its
-address pair may belong to no flow; in 1.1 it evicted a live flow. ID reads
-0x46434D02, its low byte being the silicon revision. `doc/interface.rst`
-and the specification's section Revision 2 describe both revisions.
+Release 1.2 is commit 28d0184. Revision 2 is a metal-only functional ECO on
+the release 1.1 database. An errored frame whose D_ID and S_ID miss the
+valid entry at its index leaves the entry unchanged, because a CRC error
+can lie in the header and its address pair may belong to no flow; in 1.1 it
+evicted a live flow. ID reads 0x46434D02, its low byte being the silicon
+revision. `doc/interface.rst` and the specification's section Revision 2
+describe both revisions.
 
 - `rtl/`, `tb/` and `model/` stay as released, so that make still rebuilds
   the 1.1 database. `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch`
   are applied by `make eco-sources` to a copy under `build/eco/`, where the
   patched model writes the bench's cases and `eco/design.py` the design
-  description of `signoff/kultarr_fcm_eco1.toml`.
+  description of `signoff/kultarr_fcm_eco1.toml`. The sign-off command
+  draws its mutants from the patched RTL and compares the ECO layout with
+  the patched RTL resynthesized (`make eco-synth`).
 - The ECO (`make eco-layout`, `eco-gds`) reads the 1.1 final database.
   `eco/connect.tcl` wires eight spare cells and moves the errored flop's
   reset from its tie to the core reset tree. The gate sits on the `write_q`
@@ -56,19 +57,44 @@ and the specification's section Revision 2 describe both revisions.
   recipe draws the metal fill again.
 - The two spare flops used are outside the scan chains, so scan does not
   cover them or the gates that only they feed. The chains are those of 1.1.
-- `make signoff` now builds 1.1, then the ECO, runs the sign-off command on
-  both configurations side by side and the own checks on both layouts.
+- `make signoff` builds 1.1, then the ECO, and runs the two levels side by
+  side: each level's sign-off command and, once that command has written
+  its parasitics, the level's hand-off views and own checks on them.
 
-Development run l17 is the ECO on the final database of run l16, run in
-the development build at commit 3a61604, with the sign-off command on
-`signoff/kultarr_fcm_eco1.toml` and the own checks of revision 2 on its
-layout. `runs/revision_2_l17.rst` is its record.
+Run l19 is `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit
+28d0184 placed beside the specification's locked limits, with an empty
+build folder and an empty HOME; the clone was not changed while it ran.
+It started at 21:37 and ended at 00:35 (2 h 58 min): 1 h 31 min of 1.1
+stages to the GDS, 16 min for the ECO and its GDS, and 71 min of the two
+levels side by side, whose own checks ended beside the sign-off commands'
+DRC decks. `--record` wrote both configurations' figures to
+`runs/signoff.csv`. `runs/release_1.2.rst` is the record of the run, with a
+before-and-after table against release 1.1 (run l16) and the first attempt,
+run l18, which stopped at the ECO's synthesis; `runs/signoff_l19.txt`
+holds its summary lines, `runs/eco_final_l19.txt` the ECO's report of the
+macro pins and changed nets, and `runs/lane_skew_l19.txt` the lane figures
+of revision 2. The 1.1 layout that l19 rebuilt has the same DEF and netlist
+as l16's, and the revision 2 layout the same DEF and netlist as
+development run l17's (`runs/revision_2_l17.rst`, which also holds the
+skew analysis of 1.1).
 
-Figures of run l17, beside release 1.1's (run l16). Timing is on the sign-off
-command's extraction; lane, clock and fill figures come from the project's
-scripts on the ECO layout with that extraction.
+Both sign-off commands passed every check that had something to judge:
+revision 2's [frozen] table (base layers, pins, pin order, outline, clock
+tree: 0 changes each) and its goals (0 cells added, removed, resized or
+moved, 22 nets rerouted of at most 22), equivalence with the patched RTL
+resynthesized, DRC with the density rules and LVS among them. `record` has
+nothing to compare in a run that writes the record. The own checks of
+revision 2 (`eco-views`, and `eco1-` `xcheck`, `scan-shift`, `lane-skew`,
+`clock-report`, `top-layer`, `passthrough-sdf`, `view-check`,
+`view-check-kit`, `fill-timing`, `eco-bench` and `antenna-strict`) and of
+1.1 all passed (`runs/signoff_l19.txt`).
 
-| target | limit | l16 (1.1) | l17 (revision 2) | state |
+Targets of revision 2, from run l19 beside release 1.1's figures from run
+l16. Timing is on the sign-off command's extraction; lane, clock and fill
+figures come from the project's scripts on the ECO layout with that
+extraction.
+
+| target | limit | l16 (1.1) | l19 (revision 2) | state |
 |---|---|---|---|---|
 | cells added, removed, resized, moved | 0 each | | 0, 0, 0, 0 | met |
 | nets rerouted | at most the 22 changed nets | | 22 | met |
@@ -84,32 +110,29 @@ scripts on the ECO layout with that extraction.
 | rxclk, core insertion and skew, slow | 3.5 ns; 0.5, 0.6 ns | 2.381 / 0.453, 2.972 / 0.536 ns | the same | met |
 | receive spread; transmit spread, window | 0.5; 0.8 ns; 3.0 and 1.5 ns | 0.142 / 0.031; 0.312 / 0.366 ns | the same | met |
 | clock slew at typical | 150 ps | 137.75 ps | 137.75 ps | met |
-| pass-through latency with SDF delays | constant, at most 4 rxclk cycles | 2.5 cycles | 2.5 cycles; margins as in l16 | met |
+| pass-through latency with SDF delays | constant, at most 4 rxclk cycles | 2.5 cycles | 2.5 cycles; smallest margins 6.892 / 7.135 ns slow, as in l16 | met |
 | count latency (bench) | at most 38 core cycles | 28 | 28, the workload with errored frames | met |
-| coverage; mutants | 90%; 26 of 30, 14 of 20 | 99.4% / 99.3%; 28, 18 | 99.4% / 99.3%; 28, 18 (CI) | met |
+| coverage; mutants | 90%; 26 of 30, 14 of 20 | 99.4% / 99.3%; 28, 18 | 99.438% / 99.317%; 28, 18 | met |
 | scan shift; four-state reset | 4 chains; no unknown output | pass | pass (the two ECO flops are outside the chains) | met |
 | gate-level simulation | every run from three random starts and all ones | 22 of 22 | 24 of 24, `errored` included | met |
 | antennas | none; no gate over 200 in the stricter reading | 0; 190.7 | 0; 190.7 | met |
-| static IR drop per rail | 2% | 0.27% / 0.20% | 0.27% / 0.20% | met |
+| static IR drop per rail | 2% | 0.270% / 0.205% | 0.270% / 0.205% | met |
 | DRC with density rules; LVS | clean | clean; 26 of 26 | clean (3 of 3); 26 of 26 | met |
-| power, workload traffic window | recorded | 64.8 mW | 64.9 mW | recorded |
+| power, workload traffic window | recorded | 64.77 mW | 64.93 mW | recorded |
 
-The sign-off command's verdict on l17 is `SIGNOFF FAIL kultarr_fcm_eco1 (not
-signed off): 30 passed; failed: record; not applicable: rebuilt, levels,
-faults` (`runs/signoff_l17.txt`). Every check passed but `record`, which
-reports that `runs/signoff.csv` has no row for `kultarr_fcm_eco1` yet: the
-release run writes that row with `--record`, as run l16 did for 1.1. The
-own checks of revision 2 on the l17 layout all passed: `xcheck`,
-`scan-shift`, `lane-skew` (`runs/lane_skew_l17.txt`), `clock-report`,
-`top-layer`, `passthrough-sdf`, `view-check`, `view-check-kit`,
-`fill-timing`, `antenna-strict` and `eco-bench`. The ECO's own report of
-the macro pins and changed nets is `runs/eco_final_l17.txt`.
 
 ![Revision 2 with its changed nets](doc/kultarr_fcm_eco1.png)
 
-The picture is the layout of run l17 (`make eco-picture`), drawn as the 1.1
-picture is, with the 22 changed nets over it: the wiring that they kept from
-1.1 in grey, their new branches in green.
+The picture is the layout of revision 2 (`make eco-picture`), drawn as the
+1.1 picture is, with the 22 changed nets over it: the wiring that they kept
+from 1.1 in grey, their new branches in green. Its recipe, run on run l19's
+database, gave the same file as on development run l17's.
+
+What release 1.2 leaves open: the two spare flops of revision 2 lie outside the
+scan chains; the rxclk and core skews at the slow corner stay 0.047 and
+0.064 ns inside their limits as in 1.1, whose cause is analysed and whose
+fix belongs to a base-layer release; and the rest of "Weaknesses and
+checks not run" below.
 
 ## Release 1.1
 
@@ -217,7 +240,9 @@ check of the hand-off views.
 
 ## Targets and measured results
 
-This table is release 1.1's, from run l16 at commit f6d60c0. Release 1.0's
+This table is release 1.1's, from run l16 at commit f6d60c0; run l19
+measured the same figures on the rebuilt 1.1 layout. Revision 2's targets
+are in the release 1.2 section, from run l19 at commit 28d0184. Release 1.0's
 figures (run l14, commit a348f6b, which still builds them) are in its
 record, `runs/release_1.0.rst`, and beside l16's in the release 1.1 table
 above.
@@ -300,22 +325,20 @@ Closed:
   `term-write-proof`, `bench` and `equivalence` in `make signoff`, each
   seen to fail on its bad input when it was written. Run l16 signed it off
   from a clean clone with every own check passing.
-- Revision 2 as built: the RTL, model and testbench patches in `eco/`, the
-  ECO scripts on the 1.1 database, `signoff/kultarr_fcm_eco1.toml` with its
-  [frozen] table and goals, `make signoff` over both levels, the function
-  checks of both configurations in CI, and the documents. Development run
-  l17 passed the sign-off command's checks listed in the release 1.2
-  section and every own check of revision 2 that it ran.
+- Release 1.2 (commit 28d0184), revision 2: the RTL, model and testbench
+  patches in `eco/`, the ECO scripts on the 1.1 database,
+  `signoff/kultarr_fcm_eco1.toml` with its [frozen] table and goals, `make
+  signoff` over both levels side by side, the function checks of both
+  configurations in CI, and the documents. Run l19 signed off both levels
+  from a clean clone with every own check passing on both layouts
+  (`runs/release_1.2.rst`).
 - The cause of release 1.1's clock skew rise is analysed in
   `runs/revision_2_l17.rst` (section Clock skew of release 1.1).
 
 Open:
 
-- Release 1.2: the release run of revision 2 (`make signoff
-  SIGNOFF_ARGS=--record` from a clean clone, both levels) has not been
-  made, so revision 2 is not signed off.
 - `signoff/pending` holds no row, and no target of the specification is
-  unmet in run l16 (release 1.1) or in development run l17 (revision 2).
+  unmet in run l16 (release 1.1) or in run l19 (release 1.2, both levels).
 - Beside today's lock, which holds `signoff/kultarr_fcm_eco1.limits.toml`,
   a rebuild of release 1.0 or 1.1 from its own commit reports that locked
   file as missing, because those releases were signed off beside the lock
@@ -342,8 +365,11 @@ Weaknesses and checks not run:
   that only they feed.
 - The mutants that survive on the patched RTL are the four of 1.1, in
   modules that the patch does not touch. `runt_carry` runs in `make
-  eco-bench` and catches the runt bit on the patched copy too, but the
-  equivalence proofs of `make equivalence` were run on the 1.1 RTL only.
+  eco-bench` and catches the runt bit on the patched copy too. `make
+  signoff` runs the equivalence proofs of `make equivalence` on the 1.1 RTL
+  only; they were run once by hand on a copy with `eco/rtl.patch` applied,
+  where all three proofs held and the proofs of `make equivalence-bad`
+  found the difference in each of its mutants (`runs/release_1.2.rst`).
 - The ECO stage prunes a lost pin's branch and cuts wires back by its own
   geometry. The router's markers, the sign-off parasitics, antenna, DRC and
   LVS checks judge the result; no check of the stage's own stands beside
