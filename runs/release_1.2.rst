@@ -316,5 +316,6 @@ Not run or not met
 * The recipe of ``make signoff`` that runs the levels side by side was tried
   with a stand-in for the sign-off command before this run, and ran for
   real only in this run.
-* ``make ci`` was not run on commit 28d0184 before the release run; its
-  result on the release commits is in the README.
+* ``make ci`` was not run on commit 28d0184 before the release run. It ran
+  after it, on a clean clone of 28d0184 with an empty HOME, and passed 4 of
+  4 steps in 14 min 14 s.

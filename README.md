@@ -120,7 +120,6 @@ extraction.
 | DRC with density rules; LVS | clean | clean; 26 of 26 | clean (3 of 3); 26 of 26 | met |
 | power, workload traffic window | recorded | 64.77 mW | 64.93 mW | recorded |
 
-
 ![Revision 2 with its changed nets](doc/kultarr_fcm_eco1.png)
 
 The picture is the layout of revision 2 (`make eco-picture`), drawn as the
@@ -441,8 +440,9 @@ floorplan check on a bad input, which must fail. Its last line counts the
 steps that passed and failed. On clean clones of commits f6d60c0 and
 61442a6 with an empty HOME it passed 4 of 4 steps. With revision 2 added,
 it passed 4 of 4 on clean clones of 3a61604 (18 min 46 s) and 2800f9d
-(14 min 55 s) with an empty HOME. The commits after 2800f9d change only this
-README.
+(14 min 55 s) with an empty HOME, and on a clean clone of 28d0184, the
+release 1.2 commit, in 14 min 14 s. The commits after 28d0184 change only
+documents and run records.
 
 Other targets:
 
