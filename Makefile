@@ -93,18 +93,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The function checks of 1.1 and of revision 2 (the patched copy) run side by side.
 ci-function:
-	$(MAKE) eco-sources
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function \
-	  > $(CI_LOGS)/function_base.log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
-	  --out build/signoff/ci_eco_function > $(CI_LOGS)/function_eco1.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat $(CI_LOGS)/function_base.log $(CI_LOGS)/function_eco1.log; \
-	exit $$status
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
 
 ci-flow: ci-place
 
@@ -153,6 +143,6 @@ clean:
 -include flow/signoff.mk
 include tb/bench.mk
 include scripts/checks.mk
+include scripts/power.mk
 include tests/formal/formal.mk
 include tests/equivalence/equivalence.mk
-include eco/eco.mk

@@ -76,7 +76,8 @@
       "+test=reset_lengths +seed=1",
       "+test=reset_lengths +seed=2",
       "+test=reset_lengths +seed=3",
-      "+test=runts"
+      "+test=runts",
+      "+test=errored"
     ]
   },
   "spec": "doc/specification.rst",

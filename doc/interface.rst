@@ -12,10 +12,34 @@ chip from it.
 ``TERMS`` is 46 in this release. Every figure below holds for any value from
 32 to 64.
 
-This note covers release 1.1 and revision 2 (release 1.2). The two differ in
-the ID register and in how an errored frame updates the flow table, and in
-nothing else that is seen at the ports. A statement that names no revision
-holds for both.
+This note covers three silicon revisions. Revisions 2 and 3 differ from
+release 1.1 in the ID register and in how an errored frame updates the flow
+table (see Flow table), and in nothing else that is seen at the ports.
+Revision 3 has the function of revision 2 and differs from it only in the ID
+register. A statement that names no revision holds for all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - release
+     - ID
+     - build
+   * - 1
+     - 1.1
+     - 0x46434D01
+     - full mask
+   * - 2
+     - 1.2
+     - 0x46434D02
+     - metal-only ECO on the 1.1 masks, with the errored-frame rule of the
+       flow table wired from spare cells. Its two new registers are spare
+       flops outside the scan chains.
+   * - 3
+     - 1.3
+     - 0x46434D03
+     - full mask, with the function of revision 2 in the RTL. The two
+       registers are ordinary synthesized flops on the scan chains.
 
 Ports
 -----
@@ -264,7 +288,7 @@ which is the same bit that selects its counter set.
    * - entry at the frame's index
      - frame
      - release 1.1
-     - revision 2
+     - revisions 2 and 3
    * - valid, D_ID and S_ID equal
      - good or errored
      - counted
@@ -286,7 +310,7 @@ which is the same bit that selects its counter set.
      - replaced
      - unchanged (stays invalid)
 
-In revision 2 an errored frame can therefore add to a live flow but never
+From revision 2 on an errored frame can therefore add to a live flow but never
 evicts one, because a CRC error can lie in the header and its D_ID and S_ID
 may belong to no real flow. A frame that leaves its entry unchanged still
 retires its flow update in the cycle in which it would in release 1.1, so
@@ -394,7 +418,7 @@ addresses return BAD_ADDRESS.
    * - 0x0000
      - ID
      - R
-     - 0x46434D01 in release 1.1, 0x46434D02 in revision 2; bits 7:0 are the silicon revision
+     - 0x46434D01 in release 1.1, 0x46434D02 in revision 2 and 0x46434D03 in revision 3. Bits 7:0 are the silicon revision.
    * - 0x0001
      - CONTROL
      - RW

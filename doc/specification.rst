@@ -20,11 +20,12 @@ that depend on it are given at 46 and at 64.
 We harden one level, ``kultarr_fcm``, flat, with the pad ring included. It
 holds the pads and one ``fcm_core`` instance (``u_core``) with all the logic.
 
-This specification describes release 1.1, and revision 2 (release 1.2)
-beside it. Revision 2 is a metal-only functional ECO on the 1.1 database
-that changes how an errored frame updates the flow table and the value of
-the ID register (see Revision 2). A statement that names no revision holds
-for both, and the figures of runs l15 and l16 are those of release 1.1.
+This specification describes revision 3 (release 1.3), a full-mask build
+that has the function of revision 2 in its RTL: an errored frame never
+replaces a flow entry, and ID reads 0x46434D03 (see Revision 3). Release 1.1
+and revision 2 (release 1.2, a metal-only ECO on the 1.1 masks) are built
+from their own release commits. The figures of runs l15 and l16 are those of
+release 1.1, and those of the revision 3 layout come from its release run.
 
 Units and data flow
 -------------------
@@ -178,9 +179,9 @@ Flow table
 After the EOF the flow pipeline hashes ``{D_ID, S_ID}`` to a 9-bit index,
 reads the tag, compares and then writes the tag and both counts. It runs
 beside the counter sweep and must retire within the same count latency
-bound. In revision 2 the write stage leaves the entry as it was when the
-frame is errored and misses it, and the update still retires in the same
-cycle (see Revision 2). Readout goes through a snapshot register. A
+bound. The write stage leaves the entry as it was when the frame is errored
+and misses it, and the update still retires in the same cycle (see
+Revision 3). Readout goes through a snapshot register. A
 FLOW_TAG read copies the whole entry between two flow updates, and the
 other three words of that entry are served from the copy.
 
@@ -567,8 +568,9 @@ Chain 3 also holds the falling-edge MISO flops. They must come before every
 rising-edge flop of that chain, because a falling-edge flop fed by a
 rising-edge one takes the new bit in the same cycle and a bit is lost.
 
-In revision 2 two spare flops outside the chains hold flow-table state, and
-scan does not cover them (see Revision 2).
+Every functional flop is on a chain, the flow-table registers ``errored_q``
+and ``tag_miss_q`` included, and the two core chains are balanced. Only the
+spare flops are left out.
 
 Trial synthesis
 ---------------
@@ -706,43 +708,55 @@ Spare cells
 
 Spare cells are placed after scan stitching, so that no chain takes their
 flops, and they stay where they are through every later stage. They come in
-groups of nine cells side by side in one row:
+groups of nine cells side by side in one row, one of each kind:
 
-==================  =====  ==============================================
-cell                count  connection
-==================  =====  ==============================================
-sg13g2_nand2_1      64     inputs tied low, output open
-sg13g2_nor2_1       64     inputs tied low, output open
-sg13g2_inv_2        64     input tied low, output open
-sg13g2_buf_2        64     input tied low, output open
-sg13g2_mux2_1       64     inputs tied low, output open
-sg13g2_a21o_1       64     inputs tied low, output open
-sg13g2_sdfrbpq_1    64     clock on its domain's tree, ``RESET_B`` tied
-                           high, ``D``, ``SCD`` and ``SCE`` tied low
-sg13g2_tiehi        64     one per group
-sg13g2_tielo        64     one per group
-==================  =====  ==============================================
+==================  ==============================================
+cell                connection
+==================  ==============================================
+sg13g2_nand2_1      inputs tied low, output open
+sg13g2_nor2_1       inputs tied low, output open
+sg13g2_inv_2        input tied low, output open
+sg13g2_buf_2        input tied low, output open
+sg13g2_mux2_1       inputs tied low, output open
+sg13g2_a21o_1       inputs tied low, output open
+sg13g2_sdfrbpq_1    clock from a leaf of its group's clock tree,
+                    ``RESET_B`` tied high, ``D``, ``SCD`` and
+                    ``SCE`` tied low
+sg13g2_tiehi        one per group
+sg13g2_tielo        one per group
+==================  ==============================================
 
-The 448 spare logic cells are 1.4% of the 31,031 logic cells of the
-synthesized netlist. The groups lie on a 320 um grid over the core, with the
-points that fall on a macro left out. The matcher has a 200 um grid of its
-own and the counter engine a 240 um grid, each point moved to the nearest
-cell of its unit, because the counter engine lives in the channels between
-the count macros. The receive and SPI registers get a 500 um grid in the
-same way, and a point within 60 um of an earlier group is dropped. Each
-spare flop takes the clock of the nearest register, except in the receive
-and SPI groups, which take rxclk and sclk. In runs l15 and l16, 6 spare flops are on
-rxclk, 56 on the core clock and 2 on sclk.
+A group serves one clock, and groups are placed on free rows wherever that
+clock's registers sit, the three macro channels included. A group holds one
+cell of each kind, and a change that needs two flops or two gates of a kind
+draws on two groups. The core clock, which carries most of the logic,
+therefore gets two groups in reach of every register.
+The floorplan check measures on the placed design, as the Manhattan distance
+between cell centres, that
+
+* every core-clock register lies within 300 um of the spare flops of two
+  core-clock groups
+* every rxclk register lies within 300 um of a spare flop on rxclk, and
+  every sclk register within 300 um of a spare flop on sclk
+
+and fails otherwise. A spare flop counts only while it is on an ungated leaf
+of its clock (buffers alone between it and the pad), because a flop behind a
+term's clock gate captures only when that term is written, and no metal
+change can give it another clock without breaking the clock tree.
+
+The spare flops take no part in the clock tree build or its tap balance.
+After the tree is built, each is connected to a nearby ungated leaf buffer
+of its own clock. That leaf must stay within the fanout limit, keep its
+clock-pin slew at least 10 ps under the limit at the slow and the typical
+corner with the spare flop on it, and arrive inside the tree's spread. The
+clock tree stage fails if a spare flop is the earliest or the latest sink of
+its clock at the slow corner.
 
 Every spare cell is placed FIRM, so detailed placement never moves it. The
-gates and tie cells are dont_touch from placement on. The flops are held
-only from the routing stage on, because the clock tree stage moves their
-clock pins onto the taps, which it cannot do on a dont_touch cell. Spare
-cells are named ``spare_*``, and the floorplan check fails if a chain takes
-one. They add 8,941 um2, which raised utilization after stitching
-from 53.3% to 53.6% in runs l15 and l16 (decap and fill left out).
-Revision 2 reconnects eight of these cells, and one tie-low takes a gate
-input (see Revision 2).
+gates and tie cells are dont_touch from placement on. Spare cells are named
+``spare_*``, and the floorplan check fails if a chain takes one. The
+floorplan check reports the spare cells' count and area, and the
+utilization with and without them.
 
 Antenna protection
 ~~~~~~~~~~~~~~~~~~
@@ -903,16 +917,24 @@ The flow times only the slow and fast corners, so the typical corner's
 clock slew is judged by the sign-off command alone; each round lists the
 five worst clock pin slews at the slow corner in its log.
 
-Revision 2
+Revision 3
 ----------
 
-Revision 2 (release 1.2) is a metal-only functional ECO on the release 1.1
-database (commit f6d60c0, run l16). The base layers are those of 1.1. No cell
-is added, removed, moved or resized, and only spare cells are reconnected.
-Two things change at the ports: the flow table's handling of errored frames
-and the ID register. The RTL, model and testbench of 1.1 stay as they are,
-so that make rebuilds the 1.1 database, and the changes of revision 2 are
-patches that make applies to a copy of them.
+Revision 3 (release 1.3) is a full-mask build on release 1.2. It takes the
+function of revision 2 into the RTL, the reference model, the testbench and
+the committed cases, so the flow table's errored-frame rule and its two
+registers become ordinary synthesized logic, and every layer is made anew.
+Nothing else changes in function, pinout, outline, memories, clocks, modes
+or limits. In the base layers it fixes what release 1.1 and the revision 2
+ECO showed. Every clock root that is placed from a pad takes its height from
+that pad instance's own core-side pin, and the spare flops and groups follow
+the rules of the section Spare cells. The RTL freeze moves to the commit that takes the revision 3
+function into the RTL.
+
+Release 1.1 and revision 2 are built from their own release commits
+(f6d60c0 and 28d0184). Revision 2 was a metal-only ECO on the 1.1 masks that
+wired the same function from spare cells, and its specification is the one
+of the release 1.2 commit.
 
 Errored frames in the flow table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -920,7 +942,7 @@ Errored frames in the flow table
 In 1.1 every complete, non-runt frame updates its flow entry, and a frame
 whose D_ID and S_ID miss the entry replaces it. A CRC error can lie in the
 header, so the address pair of an errored frame may never have existed, and
-in 1.1 such a frame evicts a live flow. In revision 2 an errored frame whose
+in 1.1 such a frame evicts a live flow. From revision 2 on an errored frame whose
 D_ID and S_ID do not match the valid entry at its index leaves the entry
 unchanged (tag, class, frame count and word count), and an invalid entry
 stays invalid. An errored frame that matches is counted as before and sets
@@ -928,7 +950,7 @@ the class. A good frame is handled as in 1.1. Errored is the bit that
 selects the counter set (CRC error, or an aborted or invalid EOF). The
 interface note gives the outcome of every case.
 
-The update request now carries the frame's errored bit
+The update request carries the frame's errored bit
 (``request_errored``, bit 0 of the counter set), and the merge stage's tag
 compare is held into the write stage.
 
@@ -968,118 +990,40 @@ in 1.1.
 Revision ID
 ~~~~~~~~~~~
 
-ID (address 0x0000) reads 0x46434D01 in release 1.1 and 0x46434D02 in
-revision 2. The low byte is the silicon revision, and software tells the
-two apart by it. Only bits 1:0 of the register-map value in the SPI bridge
-change.
+ID (address 0x0000) reads 0x46434D03. The low byte is the silicon revision,
+and software tells the revisions apart by it. The interface note gives the ID
+of each revision.
 
-Spare cells used
-~~~~~~~~~~~~~~~~
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
 
-The ECO stage reads the 1.1 final database and wires the new function from
-spare cells. It checks every cell and net that it touches against the 1.1
-netlist, and stops on a mismatch.
+``errored_q`` and ``tag_miss_q`` are scan flops like every other functional
+register, and the flow stitches them into the core chains by location (see
+Test). In release 1.1 the spare flops took part in the clock tree build and the
+groups lay on a fixed grid that left none in the flow count channel. In
+revision 3 the spare flops are connected to ungated leaves of their own
+clock after the tree is built, and the groups are placed where the registers
+are (see Spare cells).
 
-.. list-table::
-   :header-rows: 1
-
-   * - spare cell
-     - type
-     - use
-   * - ``spare_29_flop``
-     - sg13g2_sdfrbpq_1
-     - ``errored_q``, with ``RESET_B`` moved from its tie to the branch of the core reset tree whose nearest reset pin is closest
-   * - ``spare_58_mux2``
-     - sg13g2_mux2_1
-     - load enable of ``errored_q``: takes the frame's errored bit while its select, the request's load enable (``!request_valid``, the net that loads ``class_q``), is low, and holds ``errored_q`` otherwise
-   * - ``spare_14_flop``
-     - sg13g2_sdfrbpq_1
-     - ``tag_miss_q``, from the buffered NAND4 that the merge stage reads as ``!flow_hit``, ``RESET_B`` left on its tie
-   * - ``spare_14_nand2``
-     - sg13g2_nand2_1
-     - ``!(errored_q & tag_miss_q)``
-   * - ``spare_9_nand2``, ``spare_9_inv``
-     - sg13g2_nand2_1, sg13g2_inv_2
-     - ``write_kept``, into input A of the write node's NOR2 in place of ``write_q``
-   * - ``spare_34_nor2``, ``spare_34_inv``
-     - sg13g2_nor2_1, sg13g2_inv_2
-     - ID bit 1: the address-0 decode ORed with the TERM_COUNT term of that bit
-   * - tie-low of group 54
-     - sg13g2_tielo
-     - takes the ID term of bit 0, the A21OI input that the address-0 decode drove
-
-The 1.1 netlist forms ``count_write = clear_active | write_q`` in one NOR2
-and an inverter, whose buffers drive all seven macro pins that follow the
-flow write: A_MEN, A_WEN and A_REN of the tag macro, and B_MEN and B_WEN of
-both count macros. ``write_kept`` drives input A of that NOR2 in place of
-``write_q``, so the existing inverter and buffers still drive the seven
-pins, no spare gate drives a macro net, and the netlist matches the patched
-RTL pin for pin. ``retire`` keeps its own connection to ``write_q``.
-
-The ECO changes 22 nets:
-
-* the eight new nets
-* seven nets that gain or lose a pin: the errored bit, the request's load
-  enable, ``!flow_hit``, the buffered ``write_q``, the core reset branch and
-  the two address decodes
-* the seven tie nets of the spare groups used (groups 9, 14, 29, 34, 54 and 58)
-
-Routing
+Budgets
 ~~~~~~~
 
-Only the changed nets are routed, and every other net keeps its 1.1 wiring.
-The flow's own ECO method reroutes about 2,400 untouched nets, among them
-the receive and transmit lanes and the SRAM read data (Kultarr-FCM design
-review, case E1), and no cell could repair what that moves. We follow
-instead the method of the sign-off command's closing notes (section ECOs).
+The write gating adds one AND term ahead of the write node of the flow
+table's write stage, and that node drives the seven macro pins that follow
+the flow write (A_MEN, A_WEN and A_REN of the tag macro, and B_MEN and B_WEN
+of both count macros). The two new registers belong to the flow logic,
+which sits against the south band. The receive and transmit lanes, the pad ring, the macros and the
+grid are placed by the same scripts as in release 1.1, so every closure item
+(receive spread and hold, transmit window, antennas, decap, timing with metal
+fill) is judged again on the revision 3 layout by its release run.
 
-* A scratch session reads the patched DEF and holds every unchanged net as
-  special wiring, the router's RECT patches included, so that the router
-  treats it as fixed metal.
-* A changed net keeps its 1.1 wiring, less the branch to any pin that it
-  lost, and only its new branches are routed. The tie nets of the spare
-  groups used run over the pins that the ECO takes, so they are routed again
-  whole.
-* Routing is on Metal1 to Metal5. Antennas are repaired by layer changes
-  only (``repair_antennas -jumper_only``), because a diode would be a new
-  cell. The stage fails on any router marker left and on any change in the
-  cell count.
-* The wiring of the changed nets is spliced into the patched DEF, in which
-  every other net keeps its 1.1 statement character for character. The
-  final stage counts antenna violations again on the whole nets.
-* Metal fill is drawn again by the flow's own GDS recipe.
+Verification
+~~~~~~~~~~~~
 
-Scan
-~~~~
-
-Both spare flops are scan flops outside the chains, with ``SCD`` and
-``SCE`` still tied low, and we do not stitch them. ``errored_q`` and
-``tag_miss_q`` are neither controllable nor observable by scan, so stuck-at
-faults on them and on the gating logic that only they feed are not covered
-by the scan test. The chains, their lengths and their order are as in 1.1,
-and ``make scan-shift`` checks them on the ECO layout.
-
-Sign-off and verification
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Revision 2 is signed off as its own level, ``kultarr_fcm_eco1``, under the
-chip's locked limits, unchanged. Its configuration reads the design
-description of the patched copy, and its synthesized netlist is the patched
-RTL resynthesized with the flow's settings, so that equiv compares the ECO
-layout with the new function. Its [frozen] table starts from the 1.1 final
-database and keeps base_layers, pins, pin_order, outline and clock_tree. Its
-goals are zero cells added, removed, resized and moved, and nets_rerouted at
-most the changed nets.
-
-The final stage of the ECO reports setup and hold slack and slew at the
-seven macro pins and at the D pins of the two ``map_value_q`` registers,
-whose next state changed for the ID, and the worst slew on each changed
-net. The receive hold and spread, the transmit spread and the SRAM read
-paths are checked again on the ECO layout (sign-off timing and
-``make lane-skew``), although the wiring that sets them is held.
-
-The reference model takes the revision as a parameter, with the ID of each
-revision. The testbench adds the run ``errored`` (``+test=errored``):
+The reference model takes the silicon revision as a parameter, 3 by
+default, with the ID of each revision, and its self-test runs the
+errored-frame cases on all three. The committed cases are those of
+revision 3. The testbench's run ``errored`` (``+test=errored``) covers
 
 * errored misses on valid and invalid entries, errored hits and a good miss
   after an errored miss, and the ID read
@@ -1091,8 +1035,5 @@ revision. The testbench adds the run ``errored`` (``+test=errored``):
 * monitor resets and ``rst_n`` pulses stepped a core cycle at a time through
   the update of an errored miss
 
-The workload includes errored frames that miss valid entries. The release
-run of revision 2, run l19, gives its figures in its run record: 22 nets
-rerouted and no cell added, removed, resized or moved, setup slack +2.64 to
-+3.70 ns at the seven macro pins at the slow corner, and the same worst setup
-slack (+0.892 ns) and lane and clock figures as release 1.1 (run l16).
+The workload includes errored frames that miss valid entries, so the power
+figures of the release run take the gated writes into account.

@@ -1,29 +1,17 @@
 # SIGN-OFF
-# Rebuilds every stage that is out of date up to the final GDS of 1.1, then the metal-only ECO of
-# revision 2 on it, and runs the two levels side by side. Each level runs its sign-off command and,
-# as soon as that command has written its parasitics, builds its hand-off views and runs its own
-# checks on those parasitics while the command's DRC and the rest go on. A failing own check whose
-# name (1.1) or eco1-name (revision 2) stands as a key in signoff/pending is reported as open. The
-# recipe fails if either sign-off fails, the views fail or an unlisted own check fails. The
-# stricter antenna reading takes about 50 minutes on one core for each GDS. Both start beside the
-# sign-off commands and are waited for at the end.
+# Rebuilds every stage that is out of date up to the final GDS and runs the sign-off command. As
+# soon as that command has written its parasitics, the hand-off views are built and the own checks
+# run on those parasitics while the command's DRC and the rest go on. A failing own check whose
+# name stands as a key in signoff/pending is reported as open. The recipe fails if the sign-off
+# fails, the views fail or an unlisted own check fails. The power report reads the command's power
+# figures, so it runs once the command has ended. The stricter antenna reading takes about 50
+# minutes on one core, so it starts beside the sign-off command and is waited for at the end.
 SIGNOFF_OUT := build/signoff/kultarr_fcm
-ECO_SIGNOFF_OUT := build/signoff/kultarr_fcm_eco1
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_JOBS := 7
 # The parts of check-own run one by one, so that each gets its own verdict and pending row.
 OWN_CHECKS := xcheck scan-shift lane-skew clock-report bench-terms64 top-layer passthrough-sdf view-check \
   view-check-kit fill-timing term-write-proof bench equivalence
-ECO_OWN_CHECKS := xcheck scan-shift lane-skew clock-report top-layer passthrough-sdf view-check view-check-kit \
-  fill-timing eco-bench
-
-# The own checks of revision 2 read its layout, netlists, views and patched RTL, and write under
-# build/eco. Its chains are those of 1.1, which the ECO leaves alone.
-ECO_CHECK_VARS = CHECKS=$(ECO)/checks CHECKS_DESIGN=$(ECO)/design.json CHECKS_CHIP_ID=46434D02 CHECKS_DB=$(ECO_FLOW)/final.odb \
-  CHECKS_NETLISTS="$(ECO)/1_synth.v $(ECO_FLOW)/final.v" \
-  SCAN_SHIFT_ARGS="$(ECO_FLOW)/final.odb $(BUILD)/scan_chains.txt" TOP_LAYER_DB=$(ECO_FLOW)/final.odb \
-  PASSTHROUGH=$(ECO)/passthrough_sdf VIEWS=$(ECO_VIEWS) FILL_TIMING_DB=$(ECO_FLOW)/final.odb \
-  FILL_TIMING_GDS=$(ECO_FLOW)/final.gds ANTENNA_STRICT_GDS=$(ECO_FLOW)/final.gds
 
 # A development run may pass --record, so that the sign-off command renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -94,25 +82,16 @@ endef
 
 signoff: $(BUILD)/final.gds
 	mkdir -p $(SIGNOFF_LOGS)
-	rm -f $(SIGNOFF_LOGS)/own.txt $(SIGNOFF_LOGS)/own_base.txt $(SIGNOFF_LOGS)/own_eco.txt
-	$(OWN_MAKE) eco-sources eco-synth eco-gds 2>&1 | tee $(SIGNOFF_LOGS)/eco.log
+	rm -f $(SIGNOFF_LOGS)/own.txt $(SIGNOFF_LOGS)/own_base.txt
 	status=0; \
 	$(OWN_MAKE) antenna-strict > $(SIGNOFF_LOGS)/antenna-strict.log 2>&1 & antenna_strict=$$!; \
-	$(OWN_MAKE) antenna-strict $(ECO_CHECK_VARS) > $(SIGNOFF_LOGS)/eco1-antenna-strict.log 2>&1 & \
-	  eco_antenna_strict=$$!; \
-	$(call level_run,base,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),signoff,views,,$(OWN_CHECKS),) & base=$$!; \
-	$(call level_run,eco,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),signoff_eco1,eco-views,eco1-,$(ECO_OWN_CHECKS),$(ECO_CHECK_VARS)) & \
-	  eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/own_base.txt $(SIGNOFF_LOGS)/own_eco.txt > $(SIGNOFF_LOGS)/own.txt || status=1; \
+	$(call level_run,base,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),signoff,views,,$(OWN_CHECKS),) || status=1; \
+	$(call own_checks,base,,power-report power-report-bad,,$(SIGNOFF_LOGS)/own_base.txt); \
+	cat $(SIGNOFF_LOGS)/own_base.txt > $(SIGNOFF_LOGS)/own.txt || status=1; \
 	$(call waited_check,$$antenna_strict,antenna-strict); \
-	$(call waited_check,$$eco_antenna_strict,eco1-antenna-strict); \
-	for log in signoff signoff_eco1; do \
-	  echo "SIGN-OFF COMMAND ($$log)"; \
-	  grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) ' $(SIGNOFF_LOGS)/$$log.log || true; \
-	  grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$log.log || { echo "signoff printed no verdict in $$log.log"; status=1; }; \
-	done; \
+	echo "SIGN-OFF COMMAND"; \
+	grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) ' $(SIGNOFF_LOGS)/signoff.log || true; \
+	grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff.log || { echo "signoff printed no verdict in signoff.log"; status=1; }; \
 	echo "OWN CHECKS"; \
 	cat $(SIGNOFF_LOGS)/own.txt; \
 	exit $$status

@@ -27,7 +27,10 @@ ADDR_OVERFLOW = 0x0014
 ADDR_TERMS = 0x0100
 ADDR_COUNTERS = 0x1000
 ADDR_FLOWS = 0x4000
-CHIP_ID = 0x46434D01
+
+# SILICON REVISIONS
+REVISION = 3
+CHIP_IDS = {1: 0x46434D01, 2: 0x46434D02, 3: 0x46434D03}
 
 # ORDERED SETS
 SOF_CODES = {
@@ -132,8 +135,11 @@ class Aligner:
 
 
 class Monitor:
-    def __init__(self, terms=48):
+    def __init__(self, terms=48, revision=REVISION):
+        if revision not in CHIP_IDS:
+            raise ValueError(f"no silicon revision {revision}")
         self.term_count = terms
+        self.revision = revision
         self.terms = [Term() for _ in range(terms)]
         self.aligner = Aligner()
         self.chip_reset()
@@ -253,18 +259,21 @@ class Monitor:
         for rule in self.rules():
             self.add(counter_address(0, counter_set, rule), 1)
             self.add(counter_address(1, counter_set, rule), self.length)
-        self.update_flow()
+        self.update_flow(errored)
 
     def add(self, addr, amount):
         self.counters[addr] = (self.counters.get(addr, 0) + amount) & MASK32
 
-    def update_flow(self):
+    def update_flow(self, errored):
         entry = flow_index(self.d_id, self.s_id)
         old = self.flows[entry]
         if old is not None and old["d_id"] == self.d_id and old["s_id"] == self.s_id:
             old["cls"] = self.cls
             old["frames"] = (old["frames"] + 1) & MASK32
             old["words"] = (old["words"] + self.length) & MASK32
+        elif errored and self.revision >= 2:
+            # From revision 2 an errored frame never replaces an entry, valid or not.
+            return
         else:
             self.flows[entry] = {"cls": self.cls, "d_id": self.d_id, "s_id": self.s_id,
                                  "frames": 1, "words": self.length}
@@ -279,7 +288,7 @@ class Monitor:
 
     def read(self, addr):
         if addr == ADDR_ID:
-            return STATUS_OK, CHIP_ID
+            return STATUS_OK, CHIP_IDS[self.revision]
         if addr == ADDR_CONTROL:
             return STATUS_OK, 0
         if addr == ADDR_LAST_WRITE:
@@ -414,6 +423,48 @@ def self_test():
     monitor.write(ADDR_CONTROL, 1)
     expect("monitor reset clears runts", monitor.runts, [0, 0, 0, 0])
     expect("monitor reset keeps terms", monitor.read(ADDR_TERMS + 4 * 47 + 1), (STATUS_OK, 0xFF))
+
+    # An errored miss leaves its entry from revision 2 on. Near differs from live in two S_ID
+    # bits that cancel in the hash, and far in two D_ID bits.
+    live = (0x123456, 0x654321)
+    near = (live[0], live[1] ^ 0x000201)
+    far = (live[0] ^ 0x001008, live[1])
+    lone = (0x0A0B0C, 0x0D0E0F)
+    entry = flow_index(*live)
+    expect("colliding pairs", (flow_index(*near), flow_index(*far)), (entry, entry))
+    # keyed by whether the revision keeps an entry from an errored miss
+    after_errored_miss = {
+        False: [1 << 31 | 2 << 24 | near[0], near[1], 1, 10],
+        True: [1 << 31 | 1 << 24 | live[0], live[1], 1, 9],
+    }
+    after_errored_hit = {
+        False: [1 << 31 | 3 << 24 | live[0], live[1], 1, 9],
+        True: [1 << 31 | 3 << 24 | live[0], live[1], 2, 18],
+    }
+    after_lone = {False: [1 << 31 | 2 << 24 | lone[0], lone[1], 1, 9], True: [0, 0, 0, 0]}
+    for revision in sorted(CHIP_IDS):
+        kept = revision >= 2
+        monitor = Monitor(4, revision)
+        monitor.set_term(0, Term(enable=True))
+
+        def send(frame):
+            run_halfwords(monitor, halfwords(frame + [(IDLE, 0b1000)]))
+
+        send(frame_words(1, *live, []))
+        send(frame_words(2, *near, [5], crc_ok=False))
+        expect(f"revision {revision} errored miss", monitor.flow_words(entry), after_errored_miss[kept])
+        send(frame_words(3, *far, [], eof=EOF_CODES["abort"][0]))
+        send(frame_words(3, *live, [], eof=EOF_CODES["invalid"][1]))
+        expect(f"revision {revision} errored hit", monitor.flow_words(entry), after_errored_hit[kept])
+        send(frame_words(0, *near, [7, 8]))
+        expect(f"revision {revision} good miss after an errored miss", monitor.flow_words(entry),
+               [1 << 31 | near[0], near[1], 1, 11])
+        send(frame_words(2, *lone, [], crc_ok=False))
+        expect(f"revision {revision} errored miss on an invalid entry",
+               monitor.flow_words(flow_index(*lone)), after_lone[kept])
+        expect(f"revision {revision} errored counts", monitor.read(counter_address(0, 7, 0)), (STATUS_OK, 2))
+        expect(f"revision {revision} ID", monitor.read(ADDR_ID), (STATUS_OK, 0x46434D00 | revision))
+    expect("default revision", Monitor(4).read(ADDR_ID), (STATUS_OK, 0x46434D03))
 
     if failures:
         for failure in failures:

@@ -266,6 +266,7 @@ module fcm_core
     .clear_index         (clear_index),
     .request_valid       (result_valid),
     .request_class       (result_class),
+    .request_errored     (result_set[0]),
     .request_destination (result_destination),
     .request_source      (result_source),
     .request_length      (result_length),

@@ -46,7 +46,7 @@ package fcm_pkg;
   localparam logic [15:0] ADDR_TERMS = 16'h0100;      // 4 words a term
   localparam logic [15:0] ADDR_COUNTERS = 16'h1000;   // {kind, set[2:0], rule[5:0]}
   localparam logic [15:0] ADDR_FLOWS = 16'h4000;      // 4 words an entry
-  localparam logic [31:0] CHIP_ID = 32'h4643_4D01;
+  localparam logic [31:0] CHIP_ID = 32'h4643_4D03;   // revision 3 in the low byte
 
   // CLEAR SWEEP
   localparam int FLOW_ENTRIES = 512;

@@ -27,7 +27,7 @@ verilator --binary --timing -j 3 --threads 1 -O2 \
 
 # RUNS
 status=0
-for test in workload runts; do
+for test in workload runts errored; do
   log=$OUT/$test.log
   timeout 300 "$OUT/obj/sim" +test=$test +seed=1 +period_ns=8.3333 > "$log" 2>&1 || true
   last=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)

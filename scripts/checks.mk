@@ -19,7 +19,7 @@ check-own: xcheck scan-shift lane-skew clock-report top-layer
 # FOUR-STATE RESET
 # The RTL is the one that CHECKS_DESIGN describes, and ID must read CHECKS_CHIP_ID.
 CHECKS_DESIGN ?= design.json
-CHECKS_CHIP_ID ?= 46434D01
+CHECKS_CHIP_ID ?= 46434D03
 XCHECK_ENV = DESIGN_JSON=$(CHECKS_DESIGN) XCHECK_WORK=$(CHECKS)/xcheck CHIP_ID=$(CHECKS_CHIP_ID)
 
 xcheck:

@@ -17,7 +17,11 @@ module kultarr_fcm_tb;
   localparam int LATENCY_LIMIT = 38;
   localparam int FRAME_HALFWORDS = 18;
   localparam int OVERFLOW_FRAMES = 60;           // minimum frames of the overflow segment
+  localparam int SNAPSHOT_STEPS = 16;            // flow snapshot phases around an errored update
+  localparam int SWEEP_END_STEPS = 12;           // word steps across the end of the clear sweep
+  localparam int MID_UPDATE_STEPS = 16;          // reset phases around an errored update
   localparam logic [31:0] SHIFT_PATTERN = 32'h3C5A_A5C3;  // last term write before the shift
+  localparam logic [31:0] REVISION_ID = 32'h4643_4D03;    // ID register of silicon revision 3
 
   // MEMORY SIZES
   localparam int STREAM_WORDS = 65536;
@@ -256,9 +260,12 @@ module kultarr_fcm_tb;
         eof_time = $realtime;
       end
       play_index++;
+      // A stop asked for after the last word began is dropped here, or it would cut the next
+      // segment after its first word.
       if (play_index > play_end) begin
         play_index = -1;
         playing = 1'b0;
+        abort_request = 1'b0;
       end
     end else begin
       // the second half of a word driven now is captured two rxclk edges after the last one
@@ -634,7 +641,7 @@ module kultarr_fcm_tb;
     if (status != STATUS_NOT_READY || data != 0)
       fail($sformatf("counter read during the clear sweep gave %02h/%08h, expected %02h/0",
                      status, data, STATUS_NOT_READY));
-    expect_reg(ADDR_ID, STATUS_OK, CHIP_ID);
+    expect_reg(ADDR_ID, STATUS_OK, REVISION_ID);
     expect_reg(ADDR_LAST_WRITE, STATUS_OK, 32'h0);
     expect_reg(ADDR_TERM_COUNT, STATUS_OK, TERMS);
     wait_ready();
@@ -674,6 +681,7 @@ module kultarr_fcm_tb;
       "resets": test_resets();
       "reset_lengths": test_reset_lengths();
       "runts": test_runts();
+      "errored": test_errored();
       "runt_carry": test_runt_carry();
       default: fail({"unknown test ", test_name});
     endcase
