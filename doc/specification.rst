@@ -749,8 +749,12 @@ After the tree is built, each is connected to a nearby ungated leaf buffer
 of its own clock. That leaf must stay within the fanout limit, keep its
 clock-pin slew at least 10 ps under the limit at the slow and the typical
 corner with the spare flop on it, and arrive inside the tree's spread. The
-clock tree stage fails if a spare flop is the earliest or the latest sink of
-its clock at the slow corner.
+leaves of the receive capture registers and of the transmit launch and
+middle registers take no spare, so that the lanes stay alike. A spare flop
+with no fitting leaf within 300 um gets a leaf of its own, a line of
+buffers from the nearest trunk net of its clock, where one more load moves
+every register below alike. The clock tree stage fails if a spare flop is
+the earliest or the latest sink of its clock at the slow corner.
 
 Every spare cell is placed FIRM, so detailed placement never moves it. The
 gates and tie cells are dont_touch from placement on. Spare cells are named
@@ -928,11 +932,11 @@ Nothing else changes in function, pinout, outline, memories, clocks, modes
 or limits. In the base layers it fixes what release 1.1 and the revision 2
 ECO showed. Every clock root that is placed from a pad takes its height from
 that pad instance's own core-side pin, and the spare flops and groups follow
-the rules of the section Spare cells. The RTL freeze moves to the commit that takes the revision 3
-function into the RTL.
+the rules of the section Spare cells. The RTL freeze moves to commit 944d209,
+which takes the revision 3 function into the RTL.
 
-Release 1.1 and revision 2 are built from their own release commits
-(f6d60c0 and 28d0184). Revision 2 was a metal-only ECO on the 1.1 masks that
+Release 1.1 and revision 2 are built from the commits that the release notes
+name for them (61442a6 and bce1cb4, which hold their own sign-off records). Revision 2 was a metal-only ECO on the 1.1 masks that
 wired the same function from spare cells, and its specification is the one
 of the release 1.2 commit.
 

@@ -14,8 +14,13 @@ gds final: $(BUILD)/final.gds
 
 backend_stage = STAGE_IN=$(1) STAGE_OUT=$@ $(BACKEND_OPENROAD) $(2) 2>&1 | tee $(@:.odb=.log)
 
-$(BUILD)/9_cts.odb: flow/cts.tcl $(BACKEND_TCL) $(SDC) $(BUILD)/8_place.odb
+# The leaves that carry spare flops are checked for clock-pin slew at the typical and slow corners,
+# one corner a session.
+$(BUILD)/9_cts.odb: flow/cts.tcl flow/spare_leaves.tcl $(BACKEND_TCL) $(SDC) $(BUILD)/8_place.odb
 	$(call backend_stage,$(BUILD)/8_place.odb,flow/cts.tcl)
+	for corner in typ slow; do \
+	  CORNER=$$corner STAGE_IN=$@ $(OPENROAD) flow/spare_leaves.tcl 2>&1 | tee -a $(@:.odb=.log); \
+	done
 
 $(BUILD)/10_grt.odb: flow/global_route.tcl $(BACKEND_TCL) $(SDC) $(BUILD)/9_cts.odb
 	$(call backend_stage,$(BUILD)/9_cts.odb,flow/global_route.tcl)

@@ -23,14 +23,19 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-proc pad_p2c_net {port} {
+# The core-side pin of the input pad behind a port, found by the pad instance and the pin name.
+proc pad_p2c_pin {port} {
   foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
     set p2c [[$iterm getInst] findITerm p2c]
     if {$p2c ne "NULL"} {
-      return [$p2c getNet]
+      return $p2c
     }
   }
   error "cts: no input pad behind port $port"
+}
+
+proc pad_p2c_net {port} {
+  return [[pad_p2c_pin $port] getNet]
 }
 
 proc driver_of {net} {
@@ -143,6 +148,27 @@ set bank0_y [expr {($frames0_top + $words0_bottom) / 2}]
 set flow_y [expr {($flow_words_top + $flow_frames_bottom) / 2}]
 set middle_y [expr {($south_top + $north_bottom) / 2}]
 
+# SPARE FLOPS OUT OF THE TREES
+# The spare flops take no part in the tree build or the tap balance. Each is hung on a leaf buffer
+# of its own clock once the trees are done.
+set spare_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  foreach port {rxclk core_clk sclk} {
+    if {[$clock_pin getNet] eq [pad_p2c_net $port]} {
+      dict set spare_clocks [$inst getName] $port
+    }
+  }
+  if {![dict exists $spare_clocks [$inst getName]]} {
+    error "cts: spare flop [$inst getName] is on no clock pad net"
+  }
+  $clock_pin disconnect
+}
+puts "cts: [dict size $spare_clocks] spare flops held out of the trees"
+
 # HIGH-FANOUT NETS
 # Synthesis left one tie cell for all 1288 tied SRAM pins, and scan_en drives every scan flop.
 # Placement repair skips both, the first as a constant and the second because the functional
@@ -165,7 +191,7 @@ detailed_placement
 # stand at most 300 um apart.
 set rxclk_net [pad_p2c_net rxclk]
 set rxclk_sinks [loads_of $rxclk_net]
-lassign [location_of [lindex [$rxclk_net getITerms] 0]] - pad_y
+lassign [location_of [pad_p2c_pin rxclk]] - pad_y
 set rxclk_y [expr {$pad_y / double($dbu)}]
 set west_sinks {}
 set east_sinks {}
@@ -317,10 +343,11 @@ set txclk_net [[[$block findInst u_core.u_passthrough.u_txclk_invert.u_cell] fin
 set tree_names [lsearch -all -inline -not -exact $tree_names [$txclk_net getName]]
 
 estimate_parasitics -placement
-# The tree builder splits the net list at spaces, so the names go in as one plain string.
+# The tree builder splits the net list at spaces, so the names go in as one plain string. Leaf
+# clusters hold 7 sinks, one under the fanout limit, so that a spare flop can join any leaf later.
 clock_tree_synthesis -clk_nets [join $tree_names " "] \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 
 detailed_placement
@@ -490,6 +517,288 @@ for {set round 1} {$round <= 16} {incr round} {
 }
 detailed_placement
 
+# SPARE FLOPS ON LEAVES
+# A leaf is a buffer with only buffers between it and the pad, so no clock gate or inverter. It may
+# drive no port register, macro or clock gate, must have a load to spare under the fanout limit of
+# 8, and must arrive at least 20 ps inside its clock's spread at the slow corner. Each spare flop
+# goes on the nearest such leaf within 300 um. Only the slow and fast corners are loaded here, and
+# clock slews at the typical corner run about 22% under the slow ones (0.176 ns against 137.75 ps on
+# the worst pin in l16), so a leaf must slew under 0.150 ns at the slow corner before the spare and
+# 0.160 ns with it. The typical corner is checked against its own bound after the stage.
+proc register_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isSequential] && ![string match sg13g2_*lgcp* [$master getName]]}]
+}
+
+# Buffers reached from the pad through buffers alone, as leaves that may take a spare and as trunk
+# nets that drive buffers only. The receive clock offers only its own trunk and west and east taps,
+# where one more load moves every register below alike, so that the lanes stay matched.
+proc ungated_tree {port} {
+  set leaves {}
+  set trunks [list [pad_p2c_net $port]]
+  set pending [list [pad_p2c_net $port]]
+  while {[llength $pending]} {
+    set next {}
+    foreach net $pending {
+      foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[output_of $inst] getNet]
+        set registers 0
+        set buffers 0
+        set unfit 0
+        foreach load [loads_of $output] {
+          set name [[$load getInst] getName]
+          if {[register_sink $load]} {
+            incr registers
+            if {[regexp {^u_core\.u_(rx_capture\.capture|passthrough\.(launch|middle))_q} $name]} {
+              set unfit 1
+            }
+          } elseif {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+            incr buffers
+          } else {
+            set unfit 1
+          }
+        }
+        if {$registers && !$unfit} {
+          lappend leaves $inst
+        } elseif {!$registers && !$unfit && $buffers && ($port ne "rxclk" || [regexp {^rxclk_(root|trunk|west|east)} [$output getName]])} {
+          lappend trunks $output
+        }
+        lappend next $output
+      }
+    }
+    set pending $next
+  }
+  return [list $leaves $trunks]
+}
+
+# Latency of a sink from its clock edge. The SPI registers behind the clock inverter see the falling
+# edge, so their rising arrival holds half a period on top.
+proc sink_latency {port name} {
+  set half_period [dict get {rxclk 9.41175 core_clk 4.16665 sclk 25.0} $port]
+  return [expr {fmod([late_arrival $name], $half_period)}]
+}
+
+proc clock_spread {port} {
+  set clock [dict get {rxclk rxclk core_clk core sclk sclk} $port]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set name [get_full_name $pin]
+    if {![string match spare_* $name] && [late_arrival $name] ne ""} {
+      lappend arrivals [sink_latency $port $name]
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set found [get_property [get_pins [$inst getName]/A_CLK] clocks]
+      if {[llength $found] && [get_full_name [lindex $found 0]] eq $clock} {
+        lappend arrivals [sink_latency $port [$inst getName]/A_CLK]
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc leaf_slew {leaf} {
+  set worst 0.0
+  foreach iterm [loads_of [[output_of $leaf] getNet]] {
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+proc distance_um {iterm_a iterm_b} {
+  lassign [location_of $iterm_a] x_a y_a
+  lassign [location_of $iterm_b] x_b y_b
+  return [expr {(abs($x_a - $x_b) + abs($y_a - $y_b)) / double($::dbu)}]
+}
+
+estimate_parasitics -placement
+set spare_spread [dict create]
+foreach port {rxclk core_clk sclk} {
+  lassign [clock_spread $port] earliest latest
+  dict set spare_spread $port [list $earliest $latest]
+  puts [format "cts: %s sinks from %.3f to %.3f ns at the slow corner, spares left out" $port $earliest $latest]
+  lassign [ungated_tree $port] leaves trunks
+  set candidates {}
+  foreach leaf $leaves {
+    set names {}
+    foreach iterm [loads_of [[output_of $leaf] getNet]] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set arrival [mean_latency $names]
+    if {$arrival > $earliest + 0.02 && $arrival < $latest - 0.02 && [leaf_slew $leaf] < 0.150} {
+      lappend candidates $leaf
+    }
+  }
+  puts "cts: $port has [llength $candidates] leaves open to spares and [llength $trunks] trunk nets"
+  dict set spare_candidates $port $candidates
+  dict set spare_trunks $port $trunks
+}
+
+# Spares go on one at a time, and a leaf that then slews too much, or brings its spare within 20 ps
+# of an end of the spread, refuses it.
+set spare_leaf [dict create]
+set refused [dict create]
+for {set round 1} {$round <= 8} {incr round} {
+  foreach name [lsort -dictionary [dict keys $spare_clocks]] {
+    if {[dict exists $spare_leaf $name]} {
+      continue
+    }
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set best NULL
+    set best_distance 300.0
+    foreach leaf [dict get $spare_candidates [dict get $spare_clocks $name]] {
+      if {[dict exists $refused $name [$leaf getName]] || [llength [loads_of [[output_of $leaf] getNet]]] >= 8} {
+        continue
+      }
+      set distance [distance_um $clock_pin [$leaf findITerm X]]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best ne "NULL"} {
+      $clock_pin connect [[output_of $best] getNet]
+      dict set spare_leaf $name $best
+    }
+  }
+
+  estimate_parasitics -placement
+  set moved 0
+  foreach name [lsort -dictionary [dict keys $spare_leaf]] {
+    set leaf [dict get $spare_leaf $name]
+    set port [dict get $spare_clocks $name]
+    lassign [dict get $spare_spread $port] earliest latest
+    set latency [sink_latency $port $name/CLK]
+    if {[leaf_slew $leaf] > 0.160 || $latency <= $earliest + 0.02 || $latency >= $latest - 0.02} {
+      [[$block findInst $name] findITerm CLK] disconnect
+      dict set refused $name [$leaf getName] 1
+      dict unset spare_leaf $name
+      incr moved
+    }
+  }
+  puts "cts: spare round $round, $moved spares moved for slew or spread"
+  if {!$moved} {
+    break
+  }
+}
+
+# SPARE LEAVES OF THEIR OWN
+# A spare with no such leaf within 300 um, as beside the receive capture and launch registers, whose
+# leaves must stay alike, gets a leaf of its own: a line of buffers from the nearest trunk net of
+# its clock, the first beside that net's driver so that the trunk only sees one more input, then at
+# most 250 um apart up to the spare. A line that arrives too late starts again one buffer further
+# up the trunk, and one that arrives too early gets buffers at the spare, until the spare arrives
+# 20 ps inside the spread.
+proc spare_line {name port trunk} {
+  set clock_pin [[$::block findInst $name] findITerm CLK]
+  set driver [driver_of $trunk]
+  lassign [location_of $driver] from_x from_y
+  lassign [location_of $clock_pin] to_x to_y
+  set from_x [expr {$from_x / double($::dbu)}]
+  set from_y [expr {$from_y / double($::dbu)}]
+  set to_x [expr {$to_x / double($::dbu)}]
+  set to_y [expr {$to_y / double($::dbu)}]
+  set steps [expr {max(1, int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / 250.0)))}]
+  set net $trunk
+  set cells {}
+  for {set step 0} {$step <= $steps} {incr step} {
+    set x [expr {$from_x + ($to_x - $from_x) * $step / $steps}]
+    set y [expr {$from_y + ($to_y - $from_y) * $step / $steps}]
+    set net [clock_buffer clkbuf_${name}_$step sg13g2_buf_8 $x $y $net]
+    lappend cells [[driver_of $net] getInst]
+  }
+  $clock_pin connect $net
+
+  lassign [dict get $::spare_spread $port] earliest latest
+  for {set extra 1} {$extra <= 17} {incr extra} {
+    estimate_parasitics -placement
+    set latency [sink_latency $port $name/CLK]
+    if {$latency > $earliest + 0.02 || $extra == 17} {
+      break
+    }
+    set leaf [[driver_of $net] getInst]
+    set input [[$leaf findITerm A] getNet]
+    set added [clock_buffer clkbuf_${name}_delay$extra sg13g2_buf_4 $to_x $to_y $input]
+    lappend cells [[driver_of $added] getInst]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $added
+  }
+  return [list $cells $latency]
+}
+
+proc remove_line {name cells} {
+  [[$::block findInst $name] findITerm CLK] disconnect
+  foreach inst $cells {
+    set output [[output_of $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+set own_leaves 0
+foreach name [lsort -dictionary [dict keys $spare_clocks]] {
+  if {[dict exists $spare_leaf $name]} {
+    continue
+  }
+  set port [dict get $spare_clocks $name]
+  lassign [dict get $spare_spread $port] earliest latest
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set trunk NULL
+  set best_distance inf
+  foreach net [dict get $spare_trunks $port] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength [loads_of $net]] >= 7} {
+      continue
+    }
+    set distance [distance_um $clock_pin $driver]
+    if {$distance < $best_distance} {
+      set trunk $net
+      set best_distance $distance
+    }
+  }
+  for {set try 1} {$trunk ne "NULL" && $try <= 8} {incr try} {
+    lassign [spare_line $name $port $trunk] cells latency
+    if {$latency < $latest - 0.02} {
+      break
+    }
+    remove_line $name $cells
+    set cells {}
+    set upstream [[[driver_of $trunk] getInst] findITerm A]
+    set trunk [expr {$upstream eq "NULL" ? "NULL" : [$upstream getNet]}]
+    if {$trunk ne "NULL" && ([driver_of $trunk] eq "NULL" || [llength [loads_of $trunk]] >= 7)} {
+      set trunk NULL
+    }
+  }
+  if {$trunk eq "NULL" || $latency >= $latest - 0.02 || $latency <= $earliest + 0.02} {
+    error "cts: no line from a trunk brings spare flop $name inside the $port spread"
+  }
+  dict set spare_leaf $name [[driver_of [$clock_pin getNet]] getInst]
+  incr own_leaves
+  puts [format "cts: spare %s on a leaf of its own from %s, %d buffers, %.3f ns" $name [$trunk getName] \
+    [llength $cells] $latency]
+}
+
+estimate_parasitics -placement
+foreach name [lsort -dictionary [dict keys $spare_leaf]] {
+  set leaf [dict get $spare_leaf $name]
+  set port [dict get $spare_clocks $name]
+  lassign [dict get $spare_spread $port] earliest latest
+  set latency [sink_latency $port $name/CLK]
+  puts [format "cts: spare %-16s %-8s leaf %-32s %4.0f um, %d loads, slew %.3f ns, latency %.3f ns" $name $port \
+    [$leaf getName] [distance_um [[$block findInst $name] findITerm CLK] [$leaf findITerm X]] \
+    [llength [loads_of [[output_of $leaf] getNet]]] [leaf_slew $leaf] $latency]
+  if {[leaf_slew $leaf] > 0.160 || $latency <= $earliest || $latency >= $latest} {
+    error "cts: spare flop $name misses its slew or spread"
+  }
+}
+puts "cts: [dict size $spare_leaf] spare flops on leaves, $own_leaves of them on leaves of their own"
+
 # PORT LANES
 # The receive lanes and transmit launch registers must stay alike in every lane, so repair may
 # neither buffer their nets nor size their cells. Clock pins were free for the tree builder. The
@@ -539,6 +848,25 @@ optimize_mirroring
 check_placement -verbose
 check_delay_chains $block
 check_port_registers $block
+
+# SPARE FLOPS INSIDE THE SPREAD
+estimate_parasitics -placement
+foreach port {rxclk core_clk sclk} {
+  lassign [clock_spread $port] earliest latest
+  set spare_earliest inf
+  set spare_latest -inf
+  foreach name [dict keys $spare_clocks] {
+    if {[dict get $spare_clocks $name] eq $port} {
+      set arrival [sink_latency $port $name/CLK]
+      set spare_earliest [expr {min($spare_earliest, $arrival)}]
+      set spare_latest [expr {max($spare_latest, $arrival)}]
+    }
+  }
+  puts [format "cts: %s sinks %.3f to %.3f ns, spare flops %.3f to %.3f ns at the slow corner"     $port $earliest $latest $spare_earliest $spare_latest]
+  if {$spare_earliest <= $earliest || $spare_latest >= $latest} {
+    error "cts: a spare flop is an end of the $port tree"
+  }
+}
 
 write_db $::env(STAGE_OUT)
 

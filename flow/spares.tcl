@@ -46,7 +46,6 @@ proc centre {inst} {
 
 # REGISTERS BY CLOCK
 set clock_nets [dict create rxclk [pad_p2c_net rxclk] core_clk [pad_p2c_net core_clk] sclk [pad_p2c_net sclk]]
-set registers {}
 set domain_members [dict create rxclk {} core_clk {} sclk {}]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -54,96 +53,8 @@ foreach inst [$block getInsts] {
   }
   set clock [clock_port [$inst findITerm CLK]]
   if {[dict exists $clock_nets $clock]} {
-    lappend registers [concat [centre $inst] $clock]
     dict lappend domain_members $clock $inst
   }
-}
-
-# GROUP SITES
-# A coarse grid covers the whole core. The matcher and the counter engine get a finer grid of
-# their own, and the receive and SPI registers a few groups, so that every clock has spare flops
-# where its registers are. A fine grid point moves to the nearest cell of its unit, because the
-# counter engine lives in the channels between the count macros.
-set core [$block getCoreArea]
-set sites {}
-set coarse [expr {320 * $dbu}]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
-  }
-}
-for {set y [expr {[$core yMin] + $coarse / 2}]} {$y < [$core yMax]} {incr y $coarse} {
-  for {set x [expr {[$core xMin] + $coarse / 2}]} {$x < [$core xMax]} {incr x $coarse} {
-    set inside 0
-    foreach box $macros {
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-        set inside 1
-      }
-    }
-    if {!$inside} {
-      lappend sites [list $x $y]
-    }
-  }
-}
-
-# Grid points over the middle 90% of a unit's cells, each moved to the nearest cell.
-proc unit_sites {insts pitch} {
-  if {![llength $insts]} {
-    return {}
-  }
-  set points {}
-  foreach inst $insts {
-    lappend points [centre $inst]
-  }
-  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  set count [llength $points]
-  set x_low [lindex $xs [expr {$count / 20}]]
-  set x_high [lindex $xs [expr {$count * 19 / 20}]]
-  set y_low [lindex $ys [expr {$count / 20}]]
-  set y_high [lindex $ys [expr {$count * 19 / 20}]]
-  set found {}
-  for {set y [expr {$y_low + $pitch / 2}]} {$y < $y_high + $pitch / 2} {incr y $pitch} {
-    for {set x [expr {$x_low + $pitch / 2}]} {$x < $x_high + $pitch / 2} {incr x $pitch} {
-      set best {}
-      set best_distance inf
-      foreach point $points {
-        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-        if {$distance < $best_distance} {
-          set best $point
-          set best_distance $distance
-        }
-      }
-      lappend found $best
-    }
-  }
-  return $found
-}
-
-# UNITS
-set unit_cells [dict create u_core.u_matcher. {} u_core.u_counter_engine. {}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach prefix [dict keys $unit_cells] {
-    if {[string match $prefix* [$inst getName]]} {
-      dict lappend unit_cells $prefix $inst
-    }
-  }
-}
-
-# Each site names the clock of its flop, or "nearest" for the clock of the nearest register.
-set tagged {}
-foreach clock {rxclk sclk} {
-  foreach site [unit_sites [dict get $domain_members $clock] [expr {500 * $dbu}]] {
-    lappend tagged [concat $site $clock]
-  }
-}
-foreach site [concat [unit_sites [dict get $unit_cells u_core.u_matcher.] [expr {200 * $dbu}]] \
-    [unit_sites [dict get $unit_cells u_core.u_counter_engine.] [expr {240 * $dbu}]] $sites] {
-  lappend tagged [concat $site nearest]
 }
 
 # GROUP CONTENTS
@@ -216,48 +127,25 @@ proc find_slot {x y} {
   return {}
 }
 
-# A site closer than 60 um to an earlier one is dropped, so the receive and SPI groups win.
-set kept {}
-foreach site $tagged {
-  lassign $site x y
-  set near 0
-  foreach other $kept {
-    if {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y) < 60 * $dbu} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} {
-    lappend kept $site
-  }
-}
-
 # SPARE GROUPS
+# Groups go where the registers are, one register at a time in raster order: a register that has
+# fewer than the wanted number of spare flops of its clock within the reach gets a group in the
+# nearest free row. The reach is 270 um, so that the 300 um coverage survives legalization. The
+# core clock wants two groups, placed in two passes so that the second group lands between the
+# first ones rather than beside them.
+set reach [expr {270 * $dbu}]
+set spare_flops [dict create rxclk {} core_clk {} sclk {}]
 set group 0
-set flops [dict create rxclk 0 core_clk 0 sclk 0]
 set combinational {}
-foreach site $kept {
-  lassign $site x y nearest
+
+proc add_group {x y clock} {
+  global block db dbu group group_masters group_width taken combinational clock_nets spare_flops
   set slot [find_slot $x $y]
   if {![llength $slot]} {
-    puts "spares: no free row near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
-    continue
+    error "spares: no free row near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
   }
   lassign $slot slot_x slot_y orient
   lappend taken [list $slot_x $slot_y [expr {$slot_x + $group_width}] [expr {$slot_y + 3780}]]
-
-  set best_distance [expr {$nearest eq "nearest" ? inf : 0}]
-  foreach register $registers {
-    lassign $register register_x register_y clock
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$distance < $best_distance} {
-      set nearest $clock
-      set best_distance $distance
-    }
-  }
-  if {$nearest eq "nearest"} {
-    set nearest core_clk
-  }
 
   set prefix spare_$group
   set high [odb::dbNet_create $block ${prefix}_high]
@@ -279,7 +167,7 @@ foreach site $kept {
         L_HI { $iterm connect $high }
         L_LO { $iterm connect $low }
         RESET_B { $iterm connect $high }
-        CLK { $iterm connect [dict get $clock_nets $nearest] }
+        CLK { $iterm connect [dict get $clock_nets $clock] }
         default {
           if {[$mterm getIoType] eq "INPUT"} {
             $iterm connect $low
@@ -288,12 +176,33 @@ foreach site $kept {
       }
     }
     if {$kind eq "flop"} {
-      dict incr flops $nearest
+      dict lappend spare_flops $clock [centre $inst]
     } else {
       lappend combinational $inst
     }
   }
   incr group
+}
+
+proc covering {x y clock} {
+  set count 0
+  foreach point [dict get $::spare_flops $clock] {
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $::reach} {
+      incr count
+    }
+  }
+  return $count
+}
+
+foreach {clock wanted} {rxclk 1 sclk 1 core_clk 1 core_clk 2} {
+  set points [lsort -integer -index 1 [lsort -integer -index 0 [lmap inst [dict get $domain_members $clock] {centre $inst}]]]
+  foreach point $points {
+    lassign $point x y
+    if {[covering $x $y $clock] < $wanted} {
+      add_group $x $y $clock
+    }
+  }
+  puts "spares: $clock covered $wanted deep, [llength [dict get $spare_flops $clock]] flops"
 }
 
 # SUPPLIES AND HOLDS
@@ -314,5 +223,5 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "spares: $group groups of [expr {[llength $group_masters] / 2}] cells, flops rxclk [dict get $flops rxclk] core_clk [dict get $flops core_clk] sclk [dict get $flops sclk]"
+puts "spares: $group groups of [expr {[llength $group_masters] / 2}] cells, flops rxclk [llength [dict get $spare_flops rxclk]] core_clk [llength [dict get $spare_flops core_clk]] sclk [llength [dict get $spare_flops sclk]]"
 write_db $::env(STAGE_OUT)
