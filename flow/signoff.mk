@@ -130,3 +130,12 @@ PAD_TABLE ?= build/pad_table/kultarr_fcm_pads.rst
 pad-table: $(PAD_TABLE_DB) scripts/pad_table.tcl
 	mkdir -p $(dir $(PAD_TABLE))
 	DATABASE=$(PAD_TABLE_DB) PAD_TABLE=$(PAD_TABLE) PAD_TABLE_SOURCE="$(PAD_TABLE_SOURCE)" $(OPENROAD) scripts/pad_table.tcl
+
+# RXCLK ROOT NET
+# The height of the rxclk root against its pad's pin, and the routed length of the root's output net.
+ROOT_NET_DB ?= $(BUILD)/final.odb
+
+.PHONY: root-net
+
+root-net: $(ROOT_NET_DB) scripts/root_net.tcl
+	DATABASE=$(ROOT_NET_DB) $(OPENROAD) scripts/root_net.tcl 2>&1 | grep -E '^(root-net|FAIL|\[INFO GRT-0240\])'
