@@ -103,13 +103,19 @@ ci-early: $(BUILD)/7_spares.odb
 
 ci-own-bad: check-floorplan-bad
 
-# The floorplan check must fail on a database whose core lost its top fifth.
-check-floorplan-bad: $(BUILD)/7_stitched.odb
+# The floorplan check must fail on a database whose core lost its top fifth, and on a placed
+# database that lost every spare group within 400 um of the core register nearest the core centre.
+check-floorplan-bad: $(BUILD)/7_stitched.odb $(BUILD)/7_spares.odb
 	mkdir -p $(CI_LOGS)
 	STAGE_IN=$< STAGE_OUT=$(CI_LOGS)/short_core.odb $(OPENROAD) tests/cases/check_floorplan/short_core.tcl \
 	  > $(CI_LOGS)/short_core.log 2>&1
 	! STAGE_IN=$(CI_LOGS)/short_core.odb $(OPENROAD) scripts/check_floorplan.tcl > $(CI_LOGS)/check_floorplan_bad.log 2>&1
 	grep -c '^FAIL' $(CI_LOGS)/check_floorplan_bad.log
+	STAGE_IN=$(BUILD)/7_spares.odb STAGE_OUT=$(CI_LOGS)/cleared_area.odb $(OPENROAD) \
+	  tests/cases/check_floorplan/cleared_area.tcl > $(CI_LOGS)/cleared_area.log 2>&1
+	grep '^cleared_area:' $(CI_LOGS)/cleared_area.log
+	! STAGE_IN=$(CI_LOGS)/cleared_area.odb $(OPENROAD) scripts/check_floorplan.tcl > $(CI_LOGS)/cleared_area_check.log 2>&1
+	grep '^FAIL  spare_cover_core_clk *[1-9][0-9]* of ' $(CI_LOGS)/cleared_area_check.log
 
 # FIGURES
 # Die, core and utilization of every stage built so far.

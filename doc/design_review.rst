@@ -7,7 +7,8 @@ the floorplan, timing budgets across boundaries and corners, the clock tree and
 power grid, and the design's own hazards. Rows 1 to 9 are the faults shown
 in that round. Rows 10 to 12 were found afterwards. Every fix is part of the
 Kultarr-FCM specification, and every row is covered by the run named in its
-last column. Revision 2 had a review of its own (see Revision 2).
+last column. Revisions 2 and 3 had reviews of their own (see Revision 2
+and Revision 3).
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +150,44 @@ record is ``runs/release_1.2.rst``.
      - low
      - The errored flop (``spare_29_flop``) has its RESET_B moved from the tie to the branch of the core reset tree nearest to it. The tag-miss flop (``spare_14_flop``) stays unreset, as the RTL has it and as the merge registers are.
      - sign-off equiv on ``kultarr_fcm_eco1``
+
+Revision 3
+----------
+
+Rows F1 to F4 are the faults found in the plan of revision 3, a full-mask
+revision on release 1.2. The review worked through the rxclk root fix, the
+scan plan, the lock for 1.1, 1.2 and the head, the revision 2 function in
+the RTL against the model's cases, the slack of the write gating and the
+utilization headroom, and found them sound. The fixes below are those of
+the revision 3 plan. The checks in the last column judge the revision 3
+layout for the first time in its release run, which is still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A spare flop goes to the nearest leaf of its own clock, and the spare script traces that clock through the sg13g2_slgcp cells, so it accepts a leaf behind a term's clock gate. Most leaves round the matcher are gated. A later ECO that uses such a flop for a register loaded every cycle gets a register that captures only when the term is written. Equivalence then fails, and its clock pin cannot be moved without breaking the frozen clock tree.
+     - high
+     - A spare flop goes only on an ungated leaf, with no clock gate or inverter between the leaf and the pad. Spare coverage counts only such flops.
+     - the clock report (``scripts/clock_report.tcl``, ``make clock-report``), which lists each spare flop's leaf and fails on a gated one. It was seen to fail on its bad input (``make clock-report-bad``, where ``tests/cases/clock_report/gated_leaf.tcl`` moves one core spare flop behind a term's clock gate on the 9_cts database), and the release run repeats that case; release run
+   * - F2
+     - Choosing the leaf by distance and fanout alone can put a spare on the leaf of term 16, whose clock pins read 137.75 ps at the typical corner against 150 ps in run l16 (154.36 ps in run l15 after a smaller change), or make a spare the latest sink of the core tree.
+     - medium
+     - The leaf must have room under the fanout limit, keep its clock-pin slew at least 10 ps under the limit at the slow and typical corners with the spare on it, and arrive inside its tree's spread. The clock tree stage fails if a spare flop is the earliest or latest sink of its clock at the slow corner.
+     - sign-off clock slew at the typical corner (``clocks``); the clock report's earliest and latest sink of each tree, with and without the spare flops; the clock tree stage's own failure; release run
+   * - F3
+     - The release 1.2 commit 28d0184 holds no ``kultarr_fcm_eco1`` row in ``runs/signoff.csv``. The release run wrote them, and they were committed in bce1cb4. ``make signoff`` at 28d0184 therefore fails ``record`` unless it is run with ``--record``.
+     - medium
+     - The release note (``doc/releases.rst``) names for each release the commit that builds and signs it off with its own rows, and the command to run there. Release 1.3 is named by the commit that holds its own run's rows.
+     - the row counts of ``git show COMMIT:runs/signoff.csv`` for ``kultarr_fcm`` and ``kultarr_fcm_eco1`` at every commit that the release note names, in its table; for release 1.3, after its release run
+   * - F4
+     - "Every core register within 300 um of a spare group" is met with one group at 280 um and the next at 600 um. The revision 2 change took seven cells from four groups, because a group holds one cell of each kind, so its second flop and its gates would come from 600 um away.
+     - low
+     - Spare groups are placed on free rows wherever logic sits, the three macro channels of each band included. Every core-clock register lies within 300 um of two groups whose flops are on ungated core leaves, and every rxclk and sclk register within 300 um of a spare flop of its own clock.
+     - the spare coverage of the floorplan check on the placed design (``scripts/check_floorplan.tcl``, ``make ci-place`` in CI), seen to fail on its bad input (``make check-floorplan-bad``, where ``tests/cases/check_floorplan/cleared_area.tcl`` removes the 15 groups within 400 um of the core register nearest the core centre and 710 of 5,456 core registers lose their second group), which CI repeats; release run

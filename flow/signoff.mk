@@ -10,8 +10,8 @@ SIGNOFF_OUT := build/signoff/kultarr_fcm
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_JOBS := 7
 # The parts of check-own run one by one, so that each gets its own verdict and pending row.
-OWN_CHECKS := xcheck scan-shift lane-skew clock-report bench-terms64 top-layer passthrough-sdf view-check \
-  view-check-kit fill-timing term-write-proof bench equivalence
+OWN_CHECKS := xcheck scan-shift lane-skew clock-report clock-report-bad bench-terms64 top-layer passthrough-sdf \
+  view-check view-check-kit fill-timing term-write-proof bench equivalence
 
 # A development run may pass --record, so that the sign-off command renews runs/signoff.csv.
 SIGNOFF_ARGS ?=

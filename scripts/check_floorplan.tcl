@@ -428,6 +428,110 @@ lassign $lengths length0 length1 length2 length3
 verdict chain_split [expr {abs($length1 - $length2) <= 0.05 * ($length1 + $length2)}] \
   "core chains of $length1 and $length2 registers (within 5% of each other)"
 
+# SPARE GRID
+# Every core register needs two spare groups within 300 um, and every rxclk and sclk register one
+# spare flop of its own clock. A spare flop counts only while its clock comes from its pad through
+# buffers alone, because behind a clock gate or an inverter it cannot take over an ordinary register.
+proc spare_clock {iterm} {
+  set net [$iterm getNet]
+  set blocker ""
+  while {$net ne "NULL" && [set driver [driver_of $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      sg13g2_IOPadIn { return [list [[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName] $blocker] }
+      sg13g2_buf_* { set net [[$inst findITerm A] getNet] }
+      sg13g2_inv_* {
+        if {$blocker eq ""} {
+          set blocker "inverter [$inst getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+      sg13g2_slgcp_* - sg13g2_lgcp_* {
+        if {$blocker eq ""} {
+          set blocker "clock gate [$inst getName]"
+        }
+        set net [[$inst findITerm CLK] getNet]
+      }
+      default { return [list none "[$inst getName] ($master)"] }
+    }
+  }
+  return [list none "no driver"]
+}
+
+proc centre_um {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+set spare_cells 0
+set spare_groups [dict create]
+set spare_area 0.0
+set spare_flops [dict create rxclk {} core_clk {} sclk {}]
+set excluded {}
+set registers [dict create rxclk {} core_clk {} sclk {}]
+set unclocked {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} {
+    incr spare_cells
+    dict set spare_groups $group 1
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match spare_*_flop [$inst getName]]} {
+      lassign [spare_clock [$inst findITerm CLK]] port blocker
+      if {$blocker eq "" && [dict exists $spare_flops $port]} {
+        dict lappend spare_flops $port [centre_um $inst]
+      } else {
+        lappend excluded "[$inst getName] $port $blocker"
+      }
+    }
+  } elseif {[string match sg13g2_sdf* [$master getName]]} {
+    set port [clock_port [$inst findITerm CLK]]
+    if {[dict exists $registers $port]} {
+      dict lappend registers $port [list [$inst getName] {*}[centre_um $inst]]
+    } else {
+      lappend unclocked [$inst getName]
+    }
+  }
+}
+
+puts "      spare_distance         Manhattan, from a register's centre to a spare flop's centre"
+foreach {port needed label} {core_clk 2 "2nd nearest core spare group" rxclk 1 "nearest rxclk spare flop" \
+    sclk 1 "nearest sclk spare flop"} {
+  set flops [dict get $spare_flops $port]
+  set worst {none 0}
+  set uncovered 0
+  foreach register [dict get $registers $port] {
+    lassign $register name x y
+    set distances {}
+    foreach flop $flops {
+      lappend distances [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+    }
+    set distance [lindex [lsort -real $distances] [expr {$needed - 1}]]
+    if {$distance eq ""} {
+      set distance inf
+    }
+    if {$distance > 300.0} {
+      incr uncovered
+    }
+    if {$distance > [lindex $worst 1]} {
+      set worst [list $name $distance]
+    }
+  }
+  set count [llength [dict get $registers $port]]
+  verdict spare_cover_$port [expr {$count > 0 && $uncovered == 0}] \
+    [format "%d of %d registers over 300 um from the %s, %d ungated spare flops, worst %s at %.1f um" \
+      $uncovered $count $label [llength $flops] [lindex $worst 0] [lindex $worst 1]]
+}
+verdict spare_register_clocks [expr {![llength $unclocked]}] \
+  "[llength $unclocked] scan registers without a clock pad [lrange $unclocked 0 4]"
+puts [format "      spare_excluded         %d spare flops not counted %s" [llength $excluded] [lrange $excluded 0 3]]
+
+set core_area [expr {$core_width * $core_height}]
+set used [expr {[dict get $areas cell_area] + [dict get $areas macro_area]}]
+puts [format "      spare_figures          %d groups, %d cells, %.1f um2, utilization %.2f%% with spares, %.2f%% without" \
+  [dict size $spare_groups] $spare_cells $spare_area [expr {100.0 * $used / $core_area}] [expr {100.0 * ($used - $spare_area) / $core_area}]]
+
 if {$failed} {
   puts "check_floorplan: $failed items failed"
   exit 1

@@ -96,12 +96,24 @@ lane-skew-bad:
 	! CORNER=slow DATABASE=$(CHECKS)/cut_lane.odb $(CHECKS_OPENROAD) scripts/lane_skew.tcl > $(CHECKS)/lane_skew_bad.log 2>&1
 	grep 'FAIL  receive lane rxd\[5\]' $(CHECKS)/lane_skew_bad.log
 
-# The stitched database has no clock tree yet.
+# The stitched database has no clock tree yet. In a copy of the clock tree database the first core
+# spare flop moves onto the nearest leaf behind a clock gate, and is timed with placement parasitics.
+CLOCK_REPORT_BAD_UNTREED ?= build/flow/7_stitched.odb
+CLOCK_REPORT_BAD_TREED ?= build/flow/9_cts.odb
+
 clock-report-bad:
-	@test -f build/flow/7_stitched.odb || { echo "FAIL  build/flow/7_stitched.odb is missing"; exit 1; }
+	@test -f $(CLOCK_REPORT_BAD_UNTREED) || { echo "FAIL  $(CLOCK_REPORT_BAD_UNTREED) is missing"; exit 1; }
+	@test -f $(CLOCK_REPORT_BAD_TREED) || { echo "FAIL  $(CLOCK_REPORT_BAD_TREED) is missing"; exit 1; }
 	mkdir -p $(CHECKS)
-	! CORNER=slow DATABASE=build/flow/7_stitched.odb $(CHECKS_OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_report_bad.log 2>&1
+	! CORNER=slow DATABASE=$(CLOCK_REPORT_BAD_UNTREED) $(CHECKS_OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_report_bad.log 2>&1
 	grep 'FAIL  rxclk: no clock tree' $(CHECKS)/clock_report_bad.log
+	STAGE_IN=$(CLOCK_REPORT_BAD_TREED) STAGE_OUT=$(CHECKS)/gated_leaf.odb $(CHECKS_OPENROAD) \
+	  tests/cases/clock_report/gated_leaf.tcl > $(CHECKS)/gated_leaf.log 2>&1
+	grep '^gated_leaf:' $(CHECKS)/gated_leaf.log
+	! CORNER=slow DATABASE=$(CHECKS)/gated_leaf.odb $(CHECKS_OPENROAD) scripts/clock_report.tcl \
+	  > $(CHECKS)/clock_report_gated_leaf.log 2>&1
+	spare=$$(sed -n 's/^gated_leaf: \(spare_[0-9]*_flop\) .*/\1/p' $(CHECKS)/gated_leaf.log); \
+	  grep "^FAIL  $$spare on leaf .* behind clock gate " $(CHECKS)/clock_report_gated_leaf.log
 
 # Two signal nets of the routed database gain TopMetal1 wiring and one port a pin off its pad.
 top-layer-bad:
