@@ -520,7 +520,7 @@ detailed_placement
 # SPARE FLOPS ON LEAVES
 # A leaf is a buffer with only buffers between it and the pad, so no clock gate or inverter. It may
 # drive no port register, macro or clock gate, must have a load to spare under the fanout limit of
-# 8, and must arrive at least 20 ps inside its clock's spread at the slow corner. Each spare flop
+# 8, and must arrive at least 50 ps inside its clock's spread at the slow corner. Each spare flop
 # goes on the nearest such leaf within 300 um. Only the slow and fast corners are loaded here, and
 # clock slews at the typical corner run about 22% under the slow ones (0.176 ns against 137.75 ps on
 # the worst pin in l16), so a leaf must slew under 0.150 ns at the slow corner before the spare and
@@ -631,7 +631,7 @@ foreach port {rxclk core_clk sclk} {
       lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set arrival [mean_latency $names]
-    if {$arrival > $earliest + 0.02 && $arrival < $latest - 0.02 && [leaf_slew $leaf] < 0.150} {
+    if {$arrival > $earliest + 0.05 && $arrival < $latest - 0.05 && [leaf_slew $leaf] < 0.150} {
       lappend candidates $leaf
     }
   }
@@ -640,8 +640,9 @@ foreach port {rxclk core_clk sclk} {
   dict set spare_trunks $port $trunks
 }
 
-# Spares go on one at a time, and a leaf that then slews too much, or brings its spare within 20 ps
-# of an end of the spread, refuses it.
+# Spares go on one at a time, and a leaf that then slews too much, or brings its spare within 40 ps
+# of an end of the spread, refuses it. The margins allow for the placement estimates, which
+# overstate long clock wires against the extraction.
 set spare_leaf [dict create]
 set refused [dict create]
 for {set round 1} {$round <= 8} {incr round} {
@@ -675,7 +676,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set port [dict get $spare_clocks $name]
     lassign [dict get $spare_spread $port] earliest latest
     set latency [sink_latency $port $name/CLK]
-    if {[leaf_slew $leaf] > 0.160 || $latency <= $earliest + 0.02 || $latency >= $latest - 0.02} {
+    if {[leaf_slew $leaf] > 0.160 || $latency <= $earliest + 0.04 || $latency >= $latest - 0.04} {
       [[$block findInst $name] findITerm CLK] disconnect
       dict set refused $name [$leaf getName] 1
       dict unset spare_leaf $name
@@ -694,7 +695,7 @@ for {set round 1} {$round <= 8} {incr round} {
 # its clock, the first beside that net's driver so that the trunk only sees one more input, then at
 # most 250 um apart up to the spare. A line that arrives too late starts again one buffer further
 # up the trunk, and one that arrives too early gets buffers at the spare, until the spare arrives
-# 20 ps inside the spread.
+# in the middle part of the spread, 40% of it above the earliest sink and 50 ps below the latest.
 proc spare_line {name port trunk} {
   set clock_pin [[$::block findInst $name] findITerm CLK]
   set driver [driver_of $trunk]
@@ -719,7 +720,7 @@ proc spare_line {name port trunk} {
   for {set extra 1} {$extra <= 17} {incr extra} {
     estimate_parasitics -placement
     set latency [sink_latency $port $name/CLK]
-    if {$latency > $earliest + 0.02 || $extra == 17} {
+    if {$latency > $earliest + 0.4 * ($latest - $earliest) || $extra == 17} {
       break
     }
     set leaf [[driver_of $net] getInst]
@@ -764,7 +765,7 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
   }
   for {set try 1} {$trunk ne "NULL" && $try <= 8} {incr try} {
     lassign [spare_line $name $port $trunk] cells latency
-    if {$latency < $latest - 0.02} {
+    if {$latency < $latest - 0.05} {
       break
     }
     remove_line $name $cells
@@ -775,7 +776,7 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
       set trunk NULL
     }
   }
-  if {$trunk eq "NULL" || $latency >= $latest - 0.02 || $latency <= $earliest + 0.02} {
+  if {$trunk eq "NULL" || $latency >= $latest - 0.05 || $latency <= $earliest + 0.04} {
     error "cts: no line from a trunk brings spare flop $name inside the $port spread"
   }
   dict set spare_leaf $name [[driver_of [$clock_pin getNet]] getInst]
