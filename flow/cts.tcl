@@ -519,12 +519,15 @@ detailed_placement
 
 # SPARE FLOPS ON LEAVES
 # A leaf is a buffer with only buffers between it and the pad, so no clock gate or inverter. It may
-# drive no port register, macro or clock gate, must have a load to spare under the fanout limit of
-# 8, and must arrive at least 50 ps inside its clock's spread at the slow corner. Each spare flop
-# goes on the nearest such leaf within 300 um. Only the slow and fast corners are loaded here, and
-# clock slews at the typical corner run about 22% under the slow ones (0.176 ns against 137.75 ps on
-# the worst pin in l16), so a leaf must slew under 0.150 ns at the slow corner before the spare and
-# 0.160 ns with it. The typical corner is checked against its own bound after the stage.
+# drive no port register, macro or clock gate, and must have a load to spare under the fanout limit
+# of 8. Each spare flop goes on the nearest such leaf within 300 um whose registers arrive at least
+# 50 ps after the earliest sink of the clock and before its median sink at the slow corner. The
+# placement estimates overstate the tree's long wires against the extraction (in the first routed
+# run of this scheme a spare on a late leaf came out 0.8 ps after every core register), so the
+# spares stay in the early half. Only the slow and fast corners are loaded here, and clock slews at
+# the typical corner run about 22% under the slow ones (0.176 ns against 137.75 ps on the worst
+# pin in l16), so a leaf must slew under 0.150 ns at the slow corner before the spare and 0.160 ns
+# with it. The typical corner is checked against its own bound after the stage.
 proc register_sink {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isSequential] && ![string match sg13g2_*lgcp* [$master getName]]}]
@@ -599,7 +602,8 @@ proc clock_spread {port} {
       }
     }
   }
-  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  set sorted [lsort -real $arrivals]
+  return [list [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {[llength $sorted] / 2}]]]
 }
 
 proc leaf_slew {leaf} {
@@ -620,8 +624,8 @@ proc distance_um {iterm_a iterm_b} {
 estimate_parasitics -placement
 set spare_spread [dict create]
 foreach port {rxclk core_clk sclk} {
-  lassign [clock_spread $port] earliest latest
-  dict set spare_spread $port [list $earliest $latest]
+  lassign [clock_spread $port] earliest latest median
+  dict set spare_spread $port [list $earliest $latest $median]
   puts [format "cts: %s sinks from %.3f to %.3f ns at the slow corner, spares left out" $port $earliest $latest]
   lassign [ungated_tree $port] leaves trunks
   set candidates {}
@@ -631,7 +635,7 @@ foreach port {rxclk core_clk sclk} {
       lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set arrival [mean_latency $names]
-    if {$arrival > $earliest + 0.05 && $arrival < $latest - 0.05 && [leaf_slew $leaf] < 0.150} {
+    if {$arrival > $earliest + 0.05 && $arrival < $median && [leaf_slew $leaf] < 0.150} {
       lappend candidates $leaf
     }
   }
@@ -641,8 +645,7 @@ foreach port {rxclk core_clk sclk} {
 }
 
 # Spares go on one at a time, and a leaf that then slews too much, or brings its spare within 40 ps
-# of an end of the spread, refuses it. The margins allow for the placement estimates, which
-# overstate long clock wires against the extraction.
+# of the earliest sink or past the median, refuses it.
 set spare_leaf [dict create]
 set refused [dict create]
 for {set round 1} {$round <= 8} {incr round} {
@@ -674,9 +677,9 @@ for {set round 1} {$round <= 8} {incr round} {
   foreach name [lsort -dictionary [dict keys $spare_leaf]] {
     set leaf [dict get $spare_leaf $name]
     set port [dict get $spare_clocks $name]
-    lassign [dict get $spare_spread $port] earliest latest
+    lassign [dict get $spare_spread $port] earliest latest median
     set latency [sink_latency $port $name/CLK]
-    if {[leaf_slew $leaf] > 0.160 || $latency <= $earliest + 0.04 || $latency >= $latest - 0.04} {
+    if {[leaf_slew $leaf] > 0.160 || $latency <= $earliest + 0.04 || $latency >= $median + 0.02} {
       [[$block findInst $name] findITerm CLK] disconnect
       dict set refused $name [$leaf getName] 1
       dict unset spare_leaf $name
@@ -691,11 +694,13 @@ for {set round 1} {$round <= 8} {incr round} {
 
 # SPARE LEAVES OF THEIR OWN
 # A spare with no such leaf within 300 um, as beside the receive capture and launch registers, whose
-# leaves must stay alike, gets a leaf of its own: a line of buffers from the nearest trunk net of
-# its clock, the first beside that net's driver so that the trunk only sees one more input, then at
-# most 250 um apart up to the spare. A line that arrives too late starts again one buffer further
-# up the trunk, and one that arrives too early gets buffers at the spare, until the spare arrives
-# in the middle part of the spread, 40% of it above the earliest sink and 50 ps below the latest.
+# leaves must stay alike, gets a leaf of its own: a line of buffers from a trunk net of its clock,
+# the first beside that net's driver so that the trunk only sees one more input, then at most 250
+# um apart up to the spare. Small buffers go in at the spare until it arrives 40 ps after the
+# earliest sink. The line must then arrive in the first 30% of the spread and before the median,
+# because a line reads later against the tree on the extraction than on the estimates (0.035 ns
+# after the latest rxclk register in the first routed run, 0.12 ns before it on the estimates).
+# The nearest twelve trunk nets are tried in turn.
 proc spare_line {name port trunk} {
   set clock_pin [[$::block findInst $name] findITerm CLK]
   set driver [driver_of $trunk]
@@ -720,12 +725,12 @@ proc spare_line {name port trunk} {
   for {set extra 1} {$extra <= 17} {incr extra} {
     estimate_parasitics -placement
     set latency [sink_latency $port $name/CLK]
-    if {$latency > $earliest + 0.4 * ($latest - $earliest) || $extra == 17} {
+    if {$latency > $earliest + 0.04 || $extra == 17} {
       break
     }
     set leaf [[driver_of $net] getInst]
     set input [[$leaf findITerm A] getNet]
-    set added [clock_buffer clkbuf_${name}_delay$extra sg13g2_buf_4 $to_x $to_y $input]
+    set added [clock_buffer clkbuf_${name}_delay$extra sg13g2_buf_1 $to_x $to_y $input]
     lappend cells [[driver_of $added] getInst]
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $added
@@ -748,40 +753,32 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
     continue
   }
   set port [dict get $spare_clocks $name]
-  lassign [dict get $spare_spread $port] earliest latest
+  lassign [dict get $spare_spread $port] earliest latest median
+  set highest [expr {min($median, $earliest + 0.3 * ($latest - $earliest))}]
   set clock_pin [[$block findInst $name] findITerm CLK]
-  set trunk NULL
-  set best_distance inf
+  set trunks {}
   foreach net [dict get $spare_trunks $port] {
     set driver [driver_of $net]
-    if {$driver eq "NULL" || [llength [loads_of $net]] >= 7} {
-      continue
-    }
-    set distance [distance_um $clock_pin $driver]
-    if {$distance < $best_distance} {
-      set trunk $net
-      set best_distance $distance
+    if {$driver ne "NULL" && [llength [loads_of $net]] < 7} {
+      lappend trunks [list [distance_um $clock_pin $driver] $net]
     }
   }
-  for {set try 1} {$trunk ne "NULL" && $try <= 8} {incr try} {
+  set placed NULL
+  foreach item [lrange [lsort -real -index 0 $trunks] 0 11] {
+    set trunk [lindex $item 1]
     lassign [spare_line $name $port $trunk] cells latency
-    if {$latency < $latest - 0.05} {
+    if {$latency > $earliest + 0.04 && $latency < $highest} {
+      set placed $trunk
       break
     }
     remove_line $name $cells
-    set cells {}
-    set upstream [[[driver_of $trunk] getInst] findITerm A]
-    set trunk [expr {$upstream eq "NULL" ? "NULL" : [$upstream getNet]}]
-    if {$trunk ne "NULL" && ([driver_of $trunk] eq "NULL" || [llength [loads_of $trunk]] >= 7)} {
-      set trunk NULL
-    }
   }
-  if {$trunk eq "NULL" || $latency >= $latest - 0.05 || $latency <= $earliest + 0.04} {
+  if {$placed eq "NULL"} {
     error "cts: no line from a trunk brings spare flop $name inside the $port spread"
   }
   dict set spare_leaf $name [[driver_of [$clock_pin getNet]] getInst]
   incr own_leaves
-  puts [format "cts: spare %s on a leaf of its own from %s, %d buffers, %.3f ns" $name [$trunk getName] \
+  puts [format "cts: spare %s on a leaf of its own from %s, %d buffers, %.3f ns" $name [$placed getName] \
     [llength $cells] $latency]
 }
 
