@@ -697,10 +697,10 @@ for {set round 1} {$round <= 8} {incr round} {
 # leaves must stay alike, gets a leaf of its own: a line of buffers from a trunk net of its clock,
 # the first beside that net's driver so that the trunk only sees one more input, then at most 250
 # um apart up to the spare. Small buffers go in at the spare until it arrives 40 ps after the
-# earliest sink. The line must then arrive in the first 30% of the spread and before the median,
-# because a line reads later against the tree on the extraction than on the estimates (0.035 ns
-# after the latest rxclk register in the first routed run, 0.12 ns before it on the estimates).
-# The nearest twelve trunk nets are tried in turn.
+# earliest sink. The line must then arrive in the first 30% of the spread, because a line reads
+# later against the tree on the extraction than on the estimates (0.035 ns after the latest rxclk
+# register in the first routed run, 0.12 ns before it on the estimates). The nearest twelve trunk
+# nets are tried in turn.
 proc spare_line {name port trunk} {
   set clock_pin [[$::block findInst $name] findITerm CLK]
   set driver [driver_of $trunk]
@@ -754,7 +754,7 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
   }
   set port [dict get $spare_clocks $name]
   lassign [dict get $spare_spread $port] earliest latest median
-  set highest [expr {min($median, $earliest + 0.3 * ($latest - $earliest))}]
+  set highest [expr {$earliest + 0.3 * ($latest - $earliest)}]
   set clock_pin [[$block findInst $name] findITerm CLK]
   set trunks {}
   foreach net [dict get $spare_trunks $port] {
