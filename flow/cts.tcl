@@ -615,6 +615,30 @@ proc leaf_slew {leaf} {
   return $worst
 }
 
+# A leaf or line whose straight box to the spare overlaps a macro, halo included, would be routed
+# round the macro. In the first routed run of this scheme a spare 270 um from its leaf across a
+# count macro got 1013 um of wire and 171 ps of clock slew at the typical corner.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - [um 20]}] [expr {[$box yMin] - [um 20]}] \
+      [expr {[$box xMax] + [um 20]}] [expr {[$box yMax] + [um 20]}]]
+  }
+}
+
+proc across_macro {iterm_a iterm_b} {
+  lassign [location_of $iterm_a] x_a y_a
+  lassign [location_of $iterm_b] x_b y_b
+  foreach box $::macro_boxes {
+    lassign $box x_low y_low x_high y_high
+    if {min($x_a, $x_b) < $x_high && max($x_a, $x_b) > $x_low && min($y_a, $y_b) < $y_high && max($y_a, $y_b) > $y_low} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc distance_um {iterm_a iterm_b} {
   lassign [location_of $iterm_a] x_a y_a
   lassign [location_of $iterm_b] x_b y_b
@@ -661,7 +685,7 @@ for {set round 1} {$round <= 8} {incr round} {
         continue
       }
       set distance [distance_um $clock_pin [$leaf findITerm X]]
-      if {$distance < $best_distance} {
+      if {$distance < $best_distance && ![across_macro $clock_pin [$leaf findITerm X]]} {
         set best $leaf
         set best_distance $distance
       }
@@ -759,7 +783,7 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
   set trunks {}
   foreach net [dict get $spare_trunks $port] {
     set driver [driver_of $net]
-    if {$driver ne "NULL" && [llength [loads_of $net]] < 7} {
+    if {$driver ne "NULL" && [llength [loads_of $net]] < 7 && ![across_macro $clock_pin $driver]} {
       lappend trunks [list [distance_um $clock_pin $driver] $net]
     }
   }

@@ -143,6 +143,7 @@ proc upsize_slow_drivers {block} {
   # Both dictionaries are keyed by the database's instance name, which escapes brackets.
   set candidates [dict create]
   set missing [dict create]
+  set macro_pins {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isDoNotTouch] || ![string match CORE* [$master getType]]} {
@@ -175,6 +176,11 @@ proc upsize_slow_drivers {block} {
     set pin [get_pins -quiet $pin_name]
     if {![llength $pin] || [string match *_pad* $pin_name]} {
       continue
+    }
+    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[get_property $pin direction] eq "input" && $load_inst ne "NULL" && $load_inst ne "" \
+        && [[$load_inst getMaster] isBlock]} {
+      lappend macro_pins $pin_name
     }
     if {[get_property $pin direction] ne "output"} {
       set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
@@ -239,8 +245,24 @@ proc upsize_slow_drivers {block} {
       incr buffered
     }
   }
+
+  # A macro input that misses its slew limit is mostly long wire, as round a macro to a pin on
+  # its far edge, so it also gets a buffer of its own at the pin.
+  set pin_buffers 0
+  foreach pin_name [lsort -unique $macro_pins] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+      incr held
+      continue
+    }
+    lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins [list $pin_name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_pin_${::round}_${pin_buffers}_ -net_name eco_pin_${::round}_${pin_buffers}_out_
+    incr pin_buffers
+  }
   puts "eco: $slow cells slew over 1.0 ns or drive a slew or capacitance miss, [expr {[dict size $candidates] - $slow}] more on paths short of\
-    0.05 ns, $sized sized up, $buffered flops or cells with no larger size buffered, $held left on dont_touch nets"
+    0.05 ns, $sized sized up, $buffered flops or cells with no larger size buffered, $pin_buffers macro pins buffered, $held left on dont_touch nets"
 }
 
 # DECAP ROOM
