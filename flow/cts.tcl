@@ -615,9 +615,10 @@ proc leaf_slew {leaf} {
   return $worst
 }
 
-# A leaf or line whose straight box to the spare overlaps a macro, halo included, would be routed
-# round the macro. In the first routed run of this scheme a spare 270 um from its leaf across a
-# count macro got 1013 um of wire and 171 ps of clock slew at the typical corner.
+# A leaf or line with no L-shaped path to the spare clear of the macros and their halos would be
+# routed round a macro, and a line's buffers follow the clear path. In the first routed run of
+# this scheme a spare 270 um from its leaf across a count macro got 1013 um of wire and 171 ps of
+# clock slew at the typical corner.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -627,16 +628,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc across_macro {iterm_a iterm_b} {
-  lassign [location_of $iterm_a] x_a y_a
-  lassign [location_of $iterm_b] x_b y_b
+proc segment_clear {x_1 y_1 x_2 y_2} {
   foreach box $::macro_boxes {
     lassign $box x_low y_low x_high y_high
-    if {min($x_a, $x_b) < $x_high && max($x_a, $x_b) > $x_low && min($y_a, $y_b) < $y_high && max($y_a, $y_b) > $y_low} {
-      return 1
+    if {min($x_1, $x_2) < $x_high && max($x_1, $x_2) > $x_low && min($y_1, $y_2) < $y_high && max($y_1, $y_2) > $y_low} {
+      return 0
     }
   }
-  return 0
+  return 1
+}
+
+# The corner of an L-shaped path from one pin to another that passes no macro, or none.
+proc clear_corner {iterm_a iterm_b} {
+  lassign [location_of $iterm_a] x_a y_a
+  lassign [location_of $iterm_b] x_b y_b
+  foreach {x_c y_c} [list $x_b $y_a $x_a $y_b] {
+    if {[segment_clear $x_a $y_a $x_c $y_c] && [segment_clear $x_c $y_c $x_b $y_b]} {
+      return [list $x_c $y_c]
+    }
+  }
+  return {}
+}
+
+proc across_macro {iterm_a iterm_b} {
+  return [expr {![llength [clear_corner $iterm_a $iterm_b]]}]
 }
 
 proc distance_um {iterm_a iterm_b} {
@@ -729,17 +744,28 @@ proc spare_line {name port trunk} {
   set clock_pin [[$::block findInst $name] findITerm CLK]
   set driver [driver_of $trunk]
   lassign [location_of $driver] from_x from_y
+  lassign [clear_corner $driver $clock_pin] corner_x corner_y
   lassign [location_of $clock_pin] to_x to_y
-  set from_x [expr {$from_x / double($::dbu)}]
-  set from_y [expr {$from_y / double($::dbu)}]
-  set to_x [expr {$to_x / double($::dbu)}]
-  set to_y [expr {$to_y / double($::dbu)}]
-  set steps [expr {max(1, int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / 250.0)))}]
+  set points {}
+  foreach value [list $from_x $from_y $corner_x $corner_y $to_x $to_y] {
+    lappend points [expr {$value / double($::dbu)}]
+  }
+  lassign $points from_x from_y corner_x corner_y to_x to_y
+  set first [expr {abs($corner_x - $from_x) + abs($corner_y - $from_y)}]
+  set second [expr {abs($to_x - $corner_x) + abs($to_y - $corner_y)}]
+  set steps [expr {max(1, int(ceil(($first + $second) / 250.0)))}]
   set net $trunk
   set cells {}
   for {set step 0} {$step <= $steps} {incr step} {
-    set x [expr {$from_x + ($to_x - $from_x) * $step / $steps}]
-    set y [expr {$from_y + ($to_y - $from_y) * $step / $steps}]
+    set along [expr {($first + $second) * $step / $steps}]
+    if {$along <= $first && $first > 0} {
+      set x [expr {$from_x + ($corner_x - $from_x) * $along / $first}]
+      set y [expr {$from_y + ($corner_y - $from_y) * $along / $first}]
+    } else {
+      set rest [expr {$second > 0 ? ($along - $first) / $second : 1.0}]
+      set x [expr {$corner_x + ($to_x - $corner_x) * $rest}]
+      set y [expr {$corner_y + ($to_y - $corner_y) * $rest}]
+    }
     set net [clock_buffer clkbuf_${name}_$step sg13g2_buf_8 $x $y $net]
     lappend cells [[driver_of $net] getInst]
   }
