@@ -736,10 +736,10 @@ for {set round 1} {$round <= 8} {incr round} {
 # leaves must stay alike, gets a leaf of its own: a line of buffers from a trunk net of its clock,
 # the first beside that net's driver so that the trunk only sees one more input, then at most 250
 # um apart up to the spare. Small buffers go in at the spare until it arrives 40 ps after the
-# earliest sink. The line must then arrive in the first 30% of the spread, because a line reads
-# later against the tree on the extraction than on the estimates (0.035 ns after the latest rxclk
-# register in the first routed run, 0.12 ns before it on the estimates). The nearest twelve trunk
-# nets are tried in turn.
+# earliest sink. The line must then arrive in the first half of the spread, because a line reads
+# later against the tree on the extraction than on the estimates (0.029 ns after the latest rxclk
+# register in run l20, 0.12 ns before it on the estimates). The nearest twenty trunk nets are
+# tried in turn.
 proc spare_line {name port trunk} {
   set clock_pin [[$::block findInst $name] findITerm CLK]
   set driver [driver_of $trunk]
@@ -804,7 +804,7 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
   }
   set port [dict get $spare_clocks $name]
   lassign [dict get $spare_spread $port] earliest latest median
-  set highest [expr {$earliest + 0.3 * ($latest - $earliest)}]
+  set highest [expr {$earliest + 0.5 * ($latest - $earliest)}]
   set clock_pin [[$block findInst $name] findITerm CLK]
   set trunks {}
   foreach net [dict get $spare_trunks $port] {
@@ -814,7 +814,7 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
     }
   }
   set placed NULL
-  foreach item [lrange [lsort -real -index 0 $trunks] 0 11] {
+  foreach item [lrange [lsort -real -index 0 $trunks] 0 19] {
     set trunk [lindex $item 1]
     lassign [spare_line $name $port $trunk] cells latency
     if {$latency > $earliest + 0.04 && $latency < $highest} {
