@@ -521,13 +521,13 @@ detailed_placement
 # A leaf is a buffer with only buffers between it and the pad, so no clock gate or inverter. It may
 # drive no port register, macro or clock gate, and must have a load to spare under the fanout limit
 # of 8. Each spare flop goes on the nearest such leaf within 300 um whose registers arrive at least
-# 50 ps after the earliest sink of the clock and before its median sink at the slow corner. The
-# placement estimates overstate the tree's long wires against the extraction (in the first routed
-# run of this scheme a spare on a late leaf came out 0.8 ps after every core register), so the
-# spares stay in the early half. Only the slow and fast corners are loaded here, and clock slews at
-# the typical corner run about 22% under the slow ones (0.176 ns against 137.75 ps on the worst
-# pin in l16), so a leaf must slew under 0.150 ns at the slow corner before the spare and 0.160 ns
-# with it. The typical corner is checked against its own bound after the stage.
+# 50 ps after the earliest sink of the clock and 80 ps before the latest at the slow corner. The
+# placement estimates overstate the tree's long wires against the extraction (in run l20 a spare on
+# a late leaf came out 0.8 ps after every core register at the route stage), hence the margins.
+# Only the slow and fast corners are loaded here, and clock slews at the typical corner run about
+# 22% under the slow ones (0.176 ns against 137.75 ps on the worst pin in l16), so a leaf must slew
+# under 0.150 ns at the slow corner before the spare and 0.160 ns with it. The typical corner is
+# checked against its own bound after the stage.
 proc register_sink {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isSequential] && ![string match sg13g2_*lgcp* [$master getName]]}]
@@ -674,7 +674,7 @@ foreach port {rxclk core_clk sclk} {
       lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set arrival [mean_latency $names]
-    if {$arrival > $earliest + 0.05 && $arrival < $median && [leaf_slew $leaf] < 0.150} {
+    if {$arrival > $earliest + 0.05 && $arrival < $latest - 0.08 && [leaf_slew $leaf] < 0.150} {
       lappend candidates $leaf
     }
   }
@@ -684,7 +684,7 @@ foreach port {rxclk core_clk sclk} {
 }
 
 # Spares go on one at a time, and a leaf that then slews too much, or brings its spare within 40 ps
-# of the earliest sink or past the median, refuses it.
+# of the earliest sink or 60 ps of the latest, refuses it.
 set spare_leaf [dict create]
 set refused [dict create]
 for {set round 1} {$round <= 8} {incr round} {
@@ -718,7 +718,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set port [dict get $spare_clocks $name]
     lassign [dict get $spare_spread $port] earliest latest median
     set latency [sink_latency $port $name/CLK]
-    if {[leaf_slew $leaf] > 0.160 || $latency <= $earliest + 0.04 || $latency >= $median + 0.02} {
+    if {[leaf_slew $leaf] > 0.160 || $latency <= $earliest + 0.04 || $latency >= $latest - 0.06} {
       [[$block findInst $name] findITerm CLK] disconnect
       dict set refused $name [$leaf getName] 1
       dict unset spare_leaf $name
@@ -813,7 +813,10 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
       lappend trunks [list [distance_um $clock_pin $driver] $net]
     }
   }
+  # The first line in the first half of the spread is kept. Failing that, the earliest line that
+  # stays 80 ps before the latest sink is built again.
   set placed NULL
+  set fallback {}
   foreach item [lrange [lsort -real -index 0 $trunks] 0 19] {
     set trunk [lindex $item 1]
     lassign [spare_line $name $port $trunk] cells latency
@@ -821,7 +824,14 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
       set placed $trunk
       break
     }
+    if {$latency > $earliest + 0.04 && $latency < $latest - 0.08 && (![llength $fallback] || $latency < [lindex $fallback 1])} {
+      set fallback [list $trunk $latency]
+    }
     remove_line $name $cells
+  }
+  if {$placed eq "NULL" && [llength $fallback]} {
+    set placed [lindex $fallback 0]
+    lassign [spare_line $name $port $placed] cells latency
   }
   if {$placed eq "NULL"} {
     error "cts: no line from a trunk brings spare flop $name inside the $port spread"
