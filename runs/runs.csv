@@ -27,3 +27,10 @@ l16,f6d60c0,signoff,0.892,0.000,0.078,0,0,784784,release 1.1: make signoff --rec
 l17,3a61604,signoff,0.892,0.000,0.087,0,0,784784,revision 2 development run: ECO on a copy of l16's final database; 22 nets rerouted and no cell changed; sign-off 30 passed with record failed for want of a --record row; every own check of revision 2 passes
 l18,9b03cc0,eco-synth,,,,,,,first release 1.2 run: make signoff --record from a clean clone; 1.1 stages rebuilt with l16's DEF and netlist; stopped at make eco-synth (patched RTL file list read as one name)
 l19,28d0184,signoff,0.892,0.000,0.087,0,0,784784,release 1.2: make signoff --record from a clean clone beside the locked limits; SIGNOFF PASS kultarr_fcm (29) and kultarr_fcm_eco1 (30; record written); every own check of both levels passes; ECO layout equals l17's
+l20,1e2b1ba,signoff,0.568,0.000,0.094,0,0,787076,revision 3 development run: make signoff in the development checkout; SIGNOFF FAIL on clocks (spare_46_flop clock slew 171.36 ps at typ) and electrical (u_flow_frames B_ADDR[1] 0.3872 ns at fast) and record (no --record); own checks not run by make; clock report by hand: spare_0_flop the latest rxclk sink
+l21,a26822e,synth,,,,,,,release 1.3 attempt from a clean clone; stopped by hand in synthesis when the spare margins were widened
+l22,be30f8b,9_cts,,,,,,,release 1.3 attempt from a clean clone; clock tree stage stopped: no line brought spare_56_flop inside the core spread
+l23,83cfdcd,9_cts,,,,,,,release 1.3 attempt from a clean clone; clock tree stage stopped: no line fitted spare_14_flop under the sclk median
+l24,07faab7,9_cts,,,,,,,release 1.3 attempt from a clean clone; stopped by hand in the clock tree stage after l20's sign-off misses
+l25,6422028,9_cts,,,,,,,clock tree stage from l20's placed database; stopped: the straight-box macro test left spare_2_flop no rxclk trunk
+l26,6c8265d,9_cts,,,,,,,clock tree stage from l20's placed database; stopped: no line brought spare_18_flop into the first half of the core spread
