@@ -814,7 +814,8 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
     }
   }
   # The first line in the first half of the spread is kept. Failing that, the earliest line that
-  # stays 80 ps before the latest sink is built again.
+  # stays 20 ps before the latest sink is built again, and the clock report judges it on the
+  # extraction.
   set placed NULL
   set fallback {}
   foreach item [lrange [lsort -real -index 0 $trunks] 0 19] {
@@ -824,7 +825,7 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
       set placed $trunk
       break
     }
-    if {$latency > $earliest + 0.04 && $latency < $latest - 0.08 && (![llength $fallback] || $latency < [lindex $fallback 1])} {
+    if {$latency > $earliest + 0.04 && $latency < $latest - 0.02 && (![llength $fallback] || $latency < [lindex $fallback 1])} {
       set fallback [list $trunk $latency]
     }
     remove_line $name $cells
@@ -832,6 +833,8 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
   if {$placed eq "NULL" && [llength $fallback]} {
     set placed [lindex $fallback 0]
     lassign [spare_line $name $port $placed] cells latency
+    puts [format "cts: spare %s has no line in the first half of the %s spread, the earliest arrives at %.3f ns" \
+      $name $port $latency]
   }
   if {$placed eq "NULL"} {
     error "cts: no line from a trunk brings spare flop $name inside the $port spread"
