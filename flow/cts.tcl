@@ -668,6 +668,7 @@ foreach port {rxclk core_clk sclk} {
   puts [format "cts: %s sinks from %.3f to %.3f ns at the slow corner, spares left out" $port $earliest $latest]
   lassign [ungated_tree $port] leaves trunks
   set candidates {}
+  set late_candidates {}
   foreach leaf $leaves {
     set names {}
     foreach iterm [loads_of [[output_of $leaf] getNet]] {
@@ -677,9 +678,13 @@ foreach port {rxclk core_clk sclk} {
     if {$arrival > $earliest + 0.05 && $arrival < $latest - 0.08 && [leaf_slew $leaf] < 0.150} {
       lappend candidates $leaf
     }
+    if {$arrival > $earliest + 0.02 && $arrival < $latest - 0.02 && [leaf_slew $leaf] < 0.150} {
+      lappend late_candidates $leaf
+    }
   }
   puts "cts: $port has [llength $candidates] leaves open to spares and [llength $trunks] trunk nets"
   dict set spare_candidates $port $candidates
+  dict set spare_late_candidates $port $late_candidates
   dict set spare_trunks $port $trunks
 }
 
@@ -821,6 +826,7 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
   foreach item [lrange [lsort -real -index 0 $trunks] 0 19] {
     set trunk [lindex $item 1]
     lassign [spare_line $name $port $trunk] cells latency
+    puts [format "cts: spare %s line from %s, %d buffers, %.3f ns" $name [$trunk getName] [llength $cells] $latency]
     if {$latency > $earliest + 0.04 && $latency < $highest} {
       set placed $trunk
       break
@@ -836,8 +842,27 @@ foreach name [lsort -dictionary [dict keys $spare_clocks]] {
     puts [format "cts: spare %s has no line in the first half of the %s spread, the earliest arrives at %.3f ns" \
       $name $port $latency]
   }
+  # Last, the nearest leaf within 20 ps of the spread's ends, as the first version of this stage
+  # allowed.
   if {$placed eq "NULL"} {
-    error "cts: no line from a trunk brings spare flop $name inside the $port spread"
+    set best NULL
+    set best_distance 300.0
+    foreach leaf [dict get $spare_late_candidates $port] {
+      set distance [distance_um $clock_pin [$leaf findITerm X]]
+      if {[llength [loads_of [[output_of $leaf] getNet]]] < 8 && $distance < $best_distance \
+          && ![across_macro $clock_pin [$leaf findITerm X]]} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      error "cts: no line from a trunk and no leaf brings spare flop $name inside the $port spread"
+    }
+    $clock_pin connect [[output_of $best] getNet]
+    dict set spare_leaf $name $best
+    puts [format "cts: spare %s has no line inside the %s spread and goes on leaf %s, %.0f um" $name $port \
+      [$best getName] $best_distance]
+    continue
   }
   dict set spare_leaf $name [[driver_of [$clock_pin getNet]] getInst]
   incr own_leaves
