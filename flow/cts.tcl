@@ -615,16 +615,16 @@ proc leaf_slew {leaf} {
   return $worst
 }
 
-# A leaf or line with no L-shaped path to the spare clear of the macros and their halos would be
-# routed round a macro, and a line's buffers follow the clear path. In the first routed run of
+# A leaf or line with no L-shaped path to the spare clear of the macros would be routed round a
+# macro, and a line's buffers follow the clear path. Cells stand inside a 20 um halo along the
+# channels, so the macro outlines alone are the obstacles. In the first routed run of
 # this scheme a spare 270 um from its leaf across a count macro got 1013 um of wire and 171 ps of
 # clock slew at the typical corner.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - [um 20]}] [expr {[$box yMin] - [um 20]}] \
-      [expr {[$box xMax] + [um 20]}] [expr {[$box yMax] + [um 20]}]]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
