@@ -38,8 +38,39 @@ l26    6c8265d    as l25. Stopped in the clock tree stage: no line brought
                   ``spare_18_flop`` into the first half of the core spread,
                   because the core leaves round the flow logic stand late.
 l27    386c896    as l25, with leaves up to 80 ps before the latest sink and
-                  a fallback line.
+                  a fallback line. Stopped: no line for ``spare_18_flop``.
+l28    f6c5948    as l25. Stopped: still no line for ``spare_18_flop``.
+l29    e5202f9    as l25, with every line printed and a last fallback to a
+                  leaf. Stopped: no trunk and no leaf at all for
+                  ``spare_18_flop``, which stands in a macro channel within
+                  20 um of a macro edge, where every path touched the halo
+                  box of the clear-path test.
+l30    fbaa8e8    as l25, with the macro outlines alone as obstacles. The
+                  clock tree stage completed; we stopped the run there, at
+                  the end of the session, before global routing.
 =====  =========  ==========================================================
+
+Run l30
+-------
+
+The clock tree stage of fbaa8e8 put 46 spares on leaves and gave 39 a line
+of their own. On the placement estimates every spare lies inside its
+tree's spread and the spare leaves slew at most 0.080 ns at the typical
+corner and 0.110 ns at the slow one::
+
+    cts: 85 spare flops on leaves, 39 of them on leaves of their own
+    cts: rxclk sinks 2.305 to 2.761 ns, spare flops 2.360 to 2.577 ns at the slow corner
+    cts: core_clk sinks 2.700 to 3.199 ns, spare flops 2.752 to 3.104 ns at the slow corner
+    cts: sclk sinks 1.764 to 2.952 ns, spare flops 1.850 to 2.207 ns at the slow corner
+    cts: slow  setup WNS   0.057 TNS     0.000 (0 endpoints)  hold WNS   0.098 TNS     0.000 (0 endpoints)
+    cts: fast  setup WNS   1.984 TNS     0.000 (0 endpoints)  hold WNS   0.016 TNS     0.000 (0 endpoints)
+
+The core spread on the estimates grew from 0.462 ns (l20) to 0.499 ns. The
+latest core sink moved from 3.113 to 3.199 ns, and the lines now load some
+trunk and delay nets of the core tree (for example ``bank1_delay1_8``),
+which the tap balance had already settled. That is a likely cause, not yet
+traced. Twenty lines were built and torn down for some spares, so the stage
+took about 45 minutes against 17 in l20.
 
 Run l20
 -------
@@ -127,7 +158,13 @@ Fixes
 Not run or not done
 -------------------
 
+* Routing and sign-off of the l30 clock tree, and so the check on the
+  extraction that no spare on a line of its own sets an end of its tree,
+  and that the ECO's macro-pin buffers clear the fast-corner slew miss.
 * The release run of 1.3, and with it the power baseline, the record rows,
   the revision 3 picture and the own checks of a release layout.
+* Loading a trunk net with a spare line after the tap balance shifts the
+  registers below it. Building the lines before the balance, or only from
+  the pad side of the taps, was not tried.
 * l20's own checks through ``make signoff``. The clock report and lane skew
   ran by hand as above. The stricter antenna reading ran on l20's GDS.

@@ -34,3 +34,7 @@ l23,83cfdcd,9_cts,,,,,,,release 1.3 attempt from a clean clone; clock tree stage
 l24,07faab7,9_cts,,,,,,,release 1.3 attempt from a clean clone; stopped by hand in the clock tree stage after l20's sign-off misses
 l25,6422028,9_cts,,,,,,,clock tree stage from l20's placed database; stopped: the straight-box macro test left spare_2_flop no rxclk trunk
 l26,6c8265d,9_cts,,,,,,,clock tree stage from l20's placed database; stopped: no line brought spare_18_flop into the first half of the core spread
+l27,386c896,9_cts,,,,,,,clock tree stage from l20's placed database; stopped: no line brought spare_18_flop 80 ps inside the core spread
+l28,f6c5948,9_cts,,,,,,,clock tree stage from l20's placed database; stopped: still no line for spare_18_flop
+l29,e5202f9,9_cts,,,,,,,clock tree stage from l20's placed database; stopped: no trunk and no leaf for spare_18_flop; the 20 um halo of the clear-path test covered its channel
+l30,fbaa8e8,9_cts,0.057,0.000,0.016,,,,clock tree stage from l20's placed database completed: 85 spares (39 on lines of their own) inside the spreads on estimates; worst spare leaf slew 0.080 ns typ; core spread 0.499 ns on estimates (0.462 in l20); stopped before global routing at the end of the session

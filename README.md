@@ -31,9 +31,9 @@ flop slewed 171.36 ps at the typical corner, against 150), `electrical` (one
 SRAM address pin slewed 0.3872 ns at the fast corner, against 0.38) and
 `record` (a development run without `--record` against the 1.1 rows). The
 clock report found a spare flop to be the latest rxclk sink. The clock tree
-stage and the ECO rounds were changed for all three, and the changed clock
-tree stage was taken through the routing stages in run l27, whose results
-are in `runs/revision_3_development.rst`. The release run of 1.3 has not
+stage and the ECO rounds were changed for the first two, and the new clock
+tree stage was run again from l20's placed database (runs l25 to l30, in
+`runs/revision_3_development.rst`); no routed layout of it exists yet. The release run of 1.3 has not
 been made, so there is no power baseline and no record rows yet. The last
 signed-off release is 1.2 (commit 28d0184, run l19).
 
@@ -159,9 +159,10 @@ Closed in revision 3 and checked so far:
 Open:
 
 - The release run of 1.3, its power baseline and its record rows.
-- The clock tree stage and ECO fixes after l20 are checked by run l27 only
-  as far as `runs/revision_3_development.rst` says; sign-off has not judged
-  them.
+- The clock tree stage and ECO fixes after l20 have not been routed or
+  signed off. Run l30 is the last run of the clock tree stage
+  (`runs/revision_3_development.rst`). Whether a spare flop on a line of
+  its own stays inside its tree's spread on the extraction is still open.
 - Neither tree reached the l14 skews in l20: rxclk 0.403 ns without spares
   (0.314 in l14) and core 0.560 ns (0.508). The core figure is set by the
   SRAM clock pins, which the tree stage keeps 0.42 ns ahead of the latest
