@@ -77,7 +77,10 @@
       "+test=reset_lengths +seed=2",
       "+test=reset_lengths +seed=3",
       "+test=runts",
-      "+test=errored"
+      "+test=errored",
+      "+test=crc_order",
+      "+test=term_control_write",
+      "+test=core_clock_stopped"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,12 +51,16 @@ SOF_CLASS = {code: cls for cls, codes in SOF_CODES.items() for code in codes}
 EOF_KIND = {code: kind for kind, codes in EOF_CODES.items() for code in codes}
 
 
+# Words enter in FC-FS transmission order, bits 31:24 first and each byte from its bit 0, into a
+# register that shifts towards bit 31. The CRC word therefore carries the IEEE 802.3 CRC-32 of the
+# frame bytes with its least significant byte in bits 31:24.
 def crc_word(crc, word):
-    for bit in range(31, -1, -1):
-        feedback = ((word >> bit) & 1) ^ (crc >> 31)
-        crc = (crc << 1) & MASK32
-        if feedback:
-            crc ^= CRC_POLY
+    for shift in (24, 16, 8, 0):
+        for bit in range(8):
+            feedback = ((word >> (shift + bit)) & 1) ^ (crc >> 31)
+            crc = (crc << 1) & MASK32
+            if feedback:
+                crc ^= CRC_POLY
     return crc
 
 
@@ -65,6 +69,16 @@ def crc_of(words):
     for word in words:
         crc = crc_word(crc, word)
     return crc
+
+
+def crc_field(crc):
+    """CRC word that ends content which left the register at crc."""
+    inverted = ~crc & MASK32
+    field = 0
+    for shift in (24, 16, 8, 0):
+        byte = (inverted >> shift) & 0xFF
+        field |= int(f"{byte:08b}"[::-1], 2) << shift
+    return field
 
 
 def flow_index(d_id, s_id):
@@ -330,7 +344,7 @@ def frame_words(cls, d_id, s_id, payload, sof=None, eof=None, crc_ok=True,
     eof = eof if eof is not None else EOF_CODES["normal"][0]
     header = header if header is not None else [0x01290000, 0x00000000, 0x0000FFFF, 0x00000000]
     content = [r_ctl << 24 | d_id, cs_ctl << 24 | s_id] + list(header) + list(payload)
-    crc = (~crc_of(content)) & MASK32
+    crc = crc_field(crc_of(content))
     if not crc_ok:
         crc ^= 0x00010000
     words = [(K28_5 << 24 | sof, 0b1000)]
@@ -362,14 +376,36 @@ def self_test():
             failures.append(f"{name}: got {seen!r}, expected {wanted!r}")
 
     content = [0x22010203, 0x00040506, 0x01290000, 0, 0x0000FFFF, 0]
-    crc = (~crc_of(content)) & MASK32
+    crc = crc_field(crc_of(content))
     expect("crc residue", crc_of(content + [crc]), CRC_RESIDUE)
-    # Cross-check against the reflected CRC-32 of the standard library.
-    data = bytes(range(1, 33))
-    reflected = bytes(int(f"{b:08b}"[::-1], 2) for b in data)
-    reference = int(f"{binascii.crc32(reflected):032b}"[::-1], 2)
-    words = [int.from_bytes(data[i:i + 4], "big") for i in range(0, 32, 4)]
-    expect("crc against binascii", (~crc_of(words)) & MASK32, reference)
+
+    # The CRC field read little-endian is the standard CRC-32 of the words read big-endian.
+    for length in (1, 6, 8, 57):
+        words = [(0x01020304 * (n + 1) + length) & MASK32 for n in range(length)]
+        data = b"".join(word.to_bytes(4, "big") for word in words)
+        field = crc_field(crc_of(words))
+        expect(f"crc of {length} words against binascii", int.from_bytes(field.to_bytes(4, "big"), "little"),
+               binascii.crc32(data))
+        expect(f"residue after {length} words", crc_of(words + [field]), CRC_RESIDUE)
+
+    # minimum SOFn3 frame, D_ID 0x010203, S_ID 0x040506
+    header = [0x22010203, 0x00040506, 0x08290000, 0x00000000, 0x1234FFFF, 0x00000000]
+    expect("crc word of the minimum frame", crc_field(crc_of(header)), 0x06EF0121)
+    expect("crc of the minimum frame header", binascii.crc32(b"".join(w.to_bytes(4, "big") for w in header)),
+           0x2101EF06)
+    frame = frame_words(2, 0x010203, 0x040506, [], sof=0xB53636, eof=0x95D5D5, header=header[2:])
+    expect("minimum frame half-words", halfwords(frame),
+           [0x2BCB5, 0x03636, 0x02201, 0x00203, 0x00004, 0x00506, 0x00829, 0x00000, 0x00000, 0x00000,
+            0x01234, 0x0FFFF, 0x00000, 0x00000, 0x006EF, 0x00121, 0x2BC95, 0x0D5D5])
+    monitor = Monitor(4)
+    monitor.set_term(0, Term(enable=True))
+    run_halfwords(monitor, halfwords([(IDLE, 0b1000)] + frame + [(IDLE, 0b1000)]))
+    expect("minimum frame counted good", [monitor.read(a)[1] for a in (0x1100, 0x1140, 0x4654, 0x4656, 0x4657)],
+           [1, 0, 0x82010203, 1, 9])
+    monitor.monitor_reset()
+    frame[-2] = (0xB64325EF, 0)
+    run_halfwords(monitor, halfwords(frame + [(IDLE, 0b1000)]))
+    expect("most significant bit first crc errored", [monitor.read(a)[1] for a in (0x1100, 0x1140)], [0, 1])
     expect("flow index of one D_ID bit", flow_index(0x000001, 0x000000), 0x040)
     expect("flow index of the top bits", flow_index(0xE00000, 0x000000), 0x007)
 

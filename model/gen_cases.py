@@ -1,4 +1,5 @@
 import argparse
+import copy
 import os
 import random
 import sys
@@ -268,8 +269,7 @@ def frames(terms, revision):
             flagged[7] = ((reference.K28_5 << 24) | rng.getrandbits(24), 0b1100)
             # K28.5 in a low byte is data, never a comma
             flagged[8] = (0x4ABC6CBC, 0b0101)
-            crc = (~reference.crc_of([w for w, _ in flagged[1:-2]])) & reference.MASK32
-            flagged[-2] = (crc, 0)
+            flagged[-2] = (reference.crc_field(reference.crc_of([w for w, _ in flagged[1:-2]])), 0)
             words += flagged
     words += long_frame
     # runt boundary: 8 words is a runt, 9 is not, and primitives inside change neither
@@ -687,6 +687,94 @@ def errored(terms, revision):
     return case
 
 
+# CRC ORDER
+def crc_order(terms, revision):
+    case = Case("crc_order", terms, revision, 1000 + terms)
+    case.configure(0, {0: reference.Term(enable=True)}, fresh=False)
+    ids = (0x010203, 0x040506)
+    frame = reference.frame_words(2, *ids, [], sof=0xB53636, eof=0x95D5D5,
+                                  header=[0x08290000, 0x00000000, 0x1234FFFF, 0x00000000])
+    counters = [reference.counter_address(kind, counter_set, 0) for counter_set in (4, 5) for kind in (0, 1)]
+    entry = reference.flow_index(*ids)
+    case.segment(frame)                                           # 0
+    case.check(0, counters + case.flow_addrs([entry]) + case.misc())
+
+    # the same frame with its CRC word fed most significant bit first, which is errored
+    frame[-2] = (0xB64325EF, 0)
+    case.segment(frame)                                           # 1
+    case.check(1, counters + case.flow_addrs([entry]) + case.misc())
+    return case
+
+
+# TERM CONTROL WRITE
+def placed_frame(rng, cls, placed, sof):
+    """A good frame of 57 content words holding the placed words by content index. No other
+    content word, the CRC word included, equals a placed one."""
+    while True:
+        content = [rng.getrandbits(32) for _ in range(56)]
+        for index, word in placed.items():
+            content[index] = word
+        crc = reference.crc_field(reference.crc_of(content))
+        others = [word for index, word in enumerate(content + [crc]) if index not in placed]
+        if not set(others) & set(placed.values()):
+            break
+    return reference.frame_words(cls, content[0] & 0xFFFFFF, content[1] & 0xFFFFFF, content[6:], sof=sof,
+                                 header=content[2:6], r_ctl=content[0] >> 24, cs_ctl=content[1] >> 24)
+
+
+def term_control_write(terms, revision):
+    case = Case("term_control_write", terms, revision, 1100 + terms)
+    rng = case.random
+    mask = reference.MASK32
+    value = {term: rng.getrandbits(32) for term in (9, 10, 11, 12, 13, 14)}
+    value[5] = 0x5A5A1234
+    value[7] = 0x3C3C5678
+    case.configure(0, {
+        0: reference.Term(enable=True),
+        5: reference.Term(offset=2, mask=mask, value=value[5]),
+        7: reference.Term(offset=40, mask=mask, value=value[7], enable=True),
+        9: reference.Term(offset=3, mask=mask, value=value[9], enable=True, and_next=True),
+        10: reference.Term(offset=5, mask=mask, value=value[10], enable=True),
+        11: reference.Term(offset=4, mask=mask, value=value[11], enable=True),
+        12: reference.Term(offset=8, mask=mask, value=value[12], enable=True),
+        13: reference.Term(offset=5, mask=mask, value=value[13], enable=True, and_next=True),
+        14: reference.Term(offset=9, mask=mask, value=value[14], enable=True),
+    })
+
+    # Segment n leads with idles, so that the bench can start the TERM_CONTROL write of
+    # configuration block n + 1 before the frame and land it inside. Check 2n is the outcome
+    # with the old value for the whole frame, check 2n + 1 with the new one.
+    writes = [
+        # term, new setting, SOF, placed content words, one outcome only
+        (5, reference.Term(offset=6, mask=mask, value=value[5], enable=True), 0xB53939, {2: value[5]}, True),
+        (7, reference.Term(offset=2, mask=mask, value=value[7], enable=True), 0xB53535,
+         {2: value[7], 40: value[7]}, True),
+        (9, reference.Term(offset=12, mask=mask, value=value[9], enable=True), 0xB53737, {3: value[9]}, True),
+        (11, reference.Term(offset=4, mask=mask, value=value[11], enable=True, and_next=True), 0xB53636,
+         {4: value[11]}, False),
+        (13, reference.Term(offset=5, mask=mask, value=value[13], enable=True), 0xB53535, {5: value[13]}, False),
+    ]
+    for number, (term, setting, sof, placed, single) in enumerate(writes):
+        cls = reference.SOF_CLASS[sof]
+        words = [IDLE_WORD] * 80 + placed_frame(rng, cls, placed, sof)
+        old = copy.deepcopy(case.model)
+        reference.run_halfwords(old, reference.halfwords(words + [IDLE_WORD] * 2))
+        case.model.set_term(term, setting)
+        case.segment(words)
+        case.config.append((number + 1, *setting.writes(term)[0]))
+        addrs = [reference.counter_address(kind, cls << 1 | errored, rule)
+                 for rule in (0, term, term + 1) for errored in (0, 1) for kind in (0, 1)] + case.misc()
+        outcomes = [[old.read(addr)[1] for addr in addrs], [case.model.read(addr)[1] for addr in addrs]]
+        if single and outcomes[0] != outcomes[1]:
+            raise ValueError(f"{case.name}: segment {number} counts differently with the old and new value")
+        new = case.model
+        case.model = old
+        case.check(2 * number, addrs)
+        case.model = new
+        case.check(2 * number + 1, addrs)
+    return case
+
+
 def release_terms(package="rtl/fcm_pkg.sv"):
     """TERMS as the package sets it by default."""
     with open(package) as handle:
@@ -707,7 +795,8 @@ def main():
     for terms in args.terms or sorted({release_terms(), 64}):
         folder = os.path.join(args.out, f"terms{terms}")
         os.makedirs(folder, exist_ok=True)
-        for build in (workload, frames, flows, forwarding, spi, resets, reset_lengths, runts, errored):
+        for build in (workload, frames, flows, forwarding, spi, resets, reset_lengths, runts, errored, crc_order,
+                      term_control_write):
             case = build(terms, args.revision)
             case.write(folder)
             print(f"{folder}/{case.name}: {len(case.segments)} segments, "

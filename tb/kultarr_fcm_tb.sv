@@ -132,10 +132,14 @@ module kultarr_fcm_tb;
     settings_done = 1'b1;
   end
 
+  // Clearing core_clock_on stops core_clk low once its current cycle has ended.
+  bit core_clock_on = 1'b1;
+
   initial begin
     wait (settings_done);
     #(core_phase);
     forever begin
+      wait (core_clock_on);
       core_clk = 1'b1;
       #(core_high);
       core_clk = 1'b0;
@@ -630,6 +634,11 @@ module kultarr_fcm_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  task automatic stop_core_clock();
+    core_clock_on = 1'b0;
+    #(core_high + core_low + 1.0);
+  endtask
+
   // Reset and check what a fresh chip returns before its clear sweep ends, with no wake-up
   // transfer first. Its NOT_READY answer is also the response registers' reset value, so the
   // resets and reset_lengths runs prove that the first transfer is decoded.
@@ -670,8 +679,11 @@ module kultarr_fcm_tb;
   // RUN CONTROL
   initial begin
     #(0.1);
-    load_stream();
-    load_tables();
+    // core_clock_stopped plays no segment and reads no case tables
+    if (test_name != "core_clock_stopped") begin
+      load_stream();
+      load_tables();
+    end
     case (test_name)
       "workload": test_workload();
       "frames": test_frames();
@@ -683,6 +695,9 @@ module kultarr_fcm_tb;
       "runts": test_runts();
       "errored": test_errored();
       "runt_carry": test_runt_carry();
+      "crc_order": test_crc_order();
+      "term_control_write": test_term_control_write();
+      "core_clock_stopped": test_core_clock_stopped();
       default: fail({"unknown test ", test_name});
     endcase
     report_passthrough();

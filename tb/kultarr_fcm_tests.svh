@@ -1078,3 +1078,194 @@ task automatic test_errored();
   end
   expect_reg(ADDR_ID, STATUS_OK, REVISION_ID);
 endtask
+
+// CRC ORDER
+// The minimum SOFn3 frame carries the IEEE 802.3 CRC-32 of its header with the least
+// significant byte first on the link, as FC-FS sends it. Rule 0 matches every frame.
+task automatic test_crc_order();
+  watchdog_ns = 1.0e6;
+  bring_up();
+  apply_config(0);
+  play_wait(0);
+  #(2000.0);
+
+  // frame counters of rule 0 in sets {2, good} and {2, errored}, then flow entry 405
+  expect_reg(16'h1100, STATUS_OK, 32'h1);
+  expect_reg(16'h1140, STATUS_OK, 32'h0);
+  expect_reg(16'h4654, STATUS_OK, 32'h8201_0203);
+  expect_reg(16'h4656, STATUS_OK, 32'h1);
+  expect_reg(16'h4657, STATUS_OK, 32'h9);
+  run_check(0);
+
+  // CRC word 0xB64325EF, fed most significant bit first, is errored and counts in the entry
+  play_wait(1);
+  #(2000.0);
+  expect_reg(16'h1100, STATUS_OK, 32'h1);
+  expect_reg(16'h1140, STATUS_OK, 32'h1);
+  run_check(1);
+endtask
+
+// TERM CONTROL WRITE
+// Half-word offset of the first SOF in a segment, from its first half-word.
+function automatic int sof_offset(int number);
+  for (int i = segment_first[number]; i <= segment_last[number]; i++)
+    if (stream_mem[i][17:0] == {2'b10, 16'hBCB5})
+      return i - segment_first[number];
+  return -1;
+endfunction
+
+// Reads every address of a check that the model made twice, as check with the old value of the
+// term written during the frame and check + 1 with the new one. Each register may read either,
+// but the frame must count wholly with one of them.
+task automatic run_either_check(int check);
+  logic [31:0] data;
+  logic [31:0] old_value;
+  logic [31:0] new_value;
+  logic [15:0] addr;
+  bit old_whole;
+  bit new_whole;
+  int count;
+  int neither;
+  string outcome;
+  old_whole = 1'b1;
+  new_whole = 1'b1;
+  count = 0;
+  neither = 0;
+  for (int i = 0; i < TABLE_WORDS && expect_mem[i][55:48] != 8'hFF; i++)
+    if (expect_mem[i][55:48] == check) begin
+      addr = expect_mem[i][47:32];
+      old_value = expect_mem[i][31:0];
+      new_value = expected_value(check + 1, addr);
+      read_reg(addr, data);
+      old_whole &= (data == old_value);
+      new_whole &= (data == new_value);
+      if (data != old_value && data != new_value) begin
+        neither++;
+        fail($sformatf("check %0d: %04h reads %08h, model %08h with the old value, %08h with the new",
+                       check, addr, data, old_value, new_value));
+      end
+      count++;
+    end
+  if (count == 0)
+    fail($sformatf("check %0d has no entries", check));
+  else if (neither == 0 && !old_whole && !new_whole)
+    fail($sformatf("check %0d: the frame counted partly with the old value and partly with the new", check));
+  if (old_whole && new_whole)
+    outcome = "old and new value agree";
+  else if (old_whole)
+    outcome = "counted with the old value";
+  else if (new_whole)
+    outcome = "counted with the new value";
+  else
+    outcome = "counted with neither value";
+  note($sformatf("check %0d: %0d registers, %0d misses, %s", check, count, neither, outcome));
+endtask
+
+// Plays a segment and lands the write of configuration block number + 1 while the given
+// content word of the segment's frame is on rxd. The segment leads with idles long enough
+// for the write to start before its SOF.
+task automatic frame_with_write(input int number, input int content_word);
+  logic [15:0] addr;
+  logic [31:0] data;
+  real target;
+  int first_eof;
+  addr = 16'h0;
+  data = 32'h0;
+  for (int i = 0; i < TABLE_WORDS && config_mem[i][55:48] != 8'hFF; i++)
+    if (config_mem[i][55:48] == number + 1) begin
+      addr = config_mem[i][47:32];
+      data = config_mem[i][31:0];
+    end
+  if (addr == 16'h0)
+    fail($sformatf("configuration block %0d is empty", number + 1));
+
+  first_eof = eof_count;
+  fork
+    play_wait(number);
+    begin
+      wait (playing);
+      target = $realtime + (sof_offset(number) + 2 * content_word + 3) * RX_PERIOD;
+      #(target - (CS_LEAD + 55.0 * 2.0 * SCLK_HALF) - $realtime);
+      spi_write(addr, data);
+      if (eof_count != first_eof || last_commit_time - target > RX_PERIOD || target - last_commit_time > RX_PERIOD)
+        fail($sformatf("the write to %04h ended at %0.3f ns, not with content word %0d of segment %0d at %0.3f ns",
+                       addr, last_commit_time, content_word, number, target));
+    end
+  join
+  expect_reg(ADDR_LAST_WRITE, STATUS_OK, {24'h0, STATUS_OK});
+  expect_reg(addr, STATUS_OK, data);
+  core_cycles(100);
+  run_either_check(2 * number);
+endtask
+
+// Each frame holds 57 content words and is matched with the TERM_CONTROL value in force at its
+// SOF or with the one written during it, never with a mix of the two.
+task automatic test_term_control_write();
+  watchdog_ns = 1.5e6;
+  bring_up();
+  apply_config(0);
+
+  // term 5 at offset 2 disabled, then offset 6 enabled: neither value matches
+  frame_with_write(0, 24);
+  expect_reg(16'h1185, STATUS_OK, 32'h0);
+
+  // term 7 at offset 40, then offset 2: both values match
+  frame_with_write(1, 20);
+  expect_reg(16'h1087, STATUS_OK, 32'h1);
+
+  // term 9 loses AND-with-next and moves past its hit at offset 3: neither value matches
+  frame_with_write(2, 24);
+  expect_reg(16'h1009, STATUS_OK, 32'h0);
+
+  // AND-with-next set and cleared, with term 12 and term 14 never hit
+  frame_with_write(3, 24);
+  frame_with_write(4, 24);
+endtask
+
+// CORE CLOCK STOPPED
+// rst_n rises while core_clk is stopped, so the core stays in reset until the clock starts.
+// Every command sent meanwhile is refused. A read answers NOT_READY with data 0, and a write
+// changes nothing and leaves LAST_WRITE at 0x00 once the core runs.
+task automatic check_refused(input string sent, input logic [15:0] addr, input logic [31:0] expected);
+  logic [31:0] data;
+  read_reg(addr, data);
+  if (data != expected)
+    fail($sformatf("%04h reads %08h after %s with the core in reset, expected %08h", addr, data, sent, expected));
+endtask
+
+task automatic test_core_clock_stopped();
+  logic [7:0] status;
+  logic [31:0] data;
+  string sent [3] = '{"one write", "two writes", "an ID read and two writes"};
+  watchdog_ns = 1.0e6;
+  for (int commands = 0; commands < 3; commands++) begin
+    stop_core_clock();
+    chip_reset(CHIP_RESET_MIN);
+    #(1000.0);
+    if (commands == 2) begin
+      spi_read(OP_READ, ADDR_ID, status, data);
+      if (status != STATUS_NOT_READY || data != 32'h0)
+        fail($sformatf("ID read with the core in reset gave %02h/%08h, expected %02h/0",
+                       status, data, STATUS_NOT_READY));
+    end
+    spi_write(ADDR_TERMS + 16'h0001, 32'hA500_0001);
+    if (commands != 0)
+      spi_write(ADDR_TERMS + 16'h0005, 32'hA500_0002);
+    #(2000.0);
+    core_clock_on = 1'b1;
+
+    // after the clear sweep
+    core_cycles(530);
+    expect_reg(ADDR_STATUS, STATUS_OK, 32'h1, 32'h1);
+    check_refused(sent[commands], ADDR_TERMS + 16'h0001, 32'h0);
+    check_refused(sent[commands], ADDR_TERMS + 16'h0005, 32'h0);
+    check_refused(sent[commands], ADDR_LAST_WRITE, 32'h0);
+
+    // a write once the core runs
+    spi_write(ADDR_TERMS + 16'h0001, 32'hA500_0001);
+    expect_reg(ADDR_LAST_WRITE, STATUS_OK, {24'h0, STATUS_OK});
+    expect_reg(ADDR_TERMS + 16'h0001, STATUS_OK, 32'hA500_0001);
+    expect_reg(ADDR_TERMS + 16'h0005, STATUS_OK, 32'h0);
+  end
+  expect_reg(ADDR_ID, STATUS_OK, REVISION_ID);
+endtask
