@@ -106,3 +106,7 @@ set_false_path -hold \
 # MISO shifter loads them only after the 8-cycle dummy byte.
 set_max_delay 8.3333 -ignore_clock_latency -from [get_cells u_core.u_spi_bridge.rsp_*] -to [get_clocks sclk]
 set_false_path -hold -from [get_cells u_core.u_spi_bridge.rsp_*] -to [get_clocks sclk]
+
+# The core-running flag enters the SPI domain only through its synchronizer.
+set_max_delay 8.3333 -ignore_clock_latency -from [get_clocks core] -to [get_cells u_core.u_running_sync.stage_q*]
+set_false_path -hold -from [get_clocks core] -to [get_cells u_core.u_running_sync.stage_q*]

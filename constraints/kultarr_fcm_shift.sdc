@@ -85,3 +85,7 @@ set_false_path -hold \
 # SPI response registers, static while the MISO shifter loads them.
 set_max_delay 50.0 -ignore_clock_latency -from [get_cells u_core.u_spi_bridge.rsp_*] -to [get_clocks sclk]
 set_false_path -hold -from [get_cells u_core.u_spi_bridge.rsp_*] -to [get_clocks sclk]
+
+# The core-running flag into the SPI domain through its synchronizer.
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks core] -to [get_cells u_core.u_running_sync.stage_q*]
+set_false_path -hold -from [get_clocks core] -to [get_cells u_core.u_running_sync.stage_q*]

@@ -288,6 +288,28 @@ module fcm_core
   logic [7:0]  rsp_status;
   logic [31:0] rsp_data;
 
+  // The SPI port refuses commands while the core is held in reset, so that
+  // none is left waiting behind a stopped core_clk.
+  logic core_running_q;
+  logic core_running_spi;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_running_q <= 1'b0;
+    end else begin
+      core_running_q <= 1'b1;
+    end
+  end
+
+  fcm_sync #(
+    .WIDTH (1)
+  ) u_running_sync (
+    .clk   (sclk),
+    .rst_n (spi_rst_n),
+    .d     (core_running_q),
+    .q     (core_running_spi)
+  );
+
   fcm_spi_slave u_spi_slave (
     .sclk        (sclk),
     .rst_n       (spi_rst_n),
@@ -300,7 +322,8 @@ module fcm_core
     .req_addr    (req_addr),
     .req_data    (req_data),
     .rsp_status  (rsp_status),
-    .rsp_data    (rsp_data)
+    .rsp_data    (rsp_data),
+    .core_running (core_running_spi)
   );
 
   fcm_spi_bridge u_spi_bridge (

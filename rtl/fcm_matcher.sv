@@ -30,6 +30,20 @@ module fcm_matcher
   logic [TERMS-1:0]       and_next;
   logic [TERMS-1:0][31:0] mask;
   logic [TERMS-1:0][31:0] value;
+  logic [TERMS-1:0][5:0]  frame_offset;
+  logic [TERMS-1:0]       frame_enable;
+  logic [TERMS-1:0]       frame_and_next;
+
+  // Each frame is matched with the control fields in force at its SOF, so
+  // that a TERM_CONTROL write during the frame applies from the next one.
+  logic frame_clock;
+
+  fcm_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clock)
+  );
 
   for (genvar t = 0; t < TERMS; t++) begin : g_term
     logic        term_clock;
@@ -70,9 +84,29 @@ module fcm_matcher
       end
     end
 
+    // FRAME COPY
+    logic [5:0] frame_offset_q;
+    logic       frame_enable_q;
+    logic       frame_and_next_q;
+
+    always_ff @(posedge frame_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        frame_offset_q <= '0;
+        frame_enable_q <= 1'b0;
+        frame_and_next_q <= 1'b0;
+      end else begin
+        frame_offset_q <= offset_q;
+        frame_enable_q <= enable_q;
+        frame_and_next_q <= and_next_q;
+      end
+    end
+
     assign offset[t] = offset_q;
     assign enable[t] = enable_q;
     assign and_next[t] = and_next_q;
+    assign frame_offset[t] = frame_offset_q;
+    assign frame_enable[t] = frame_enable_q;
+    assign frame_and_next[t] = frame_and_next_q;
     assign mask[t] = mask_q;
     assign value[t] = value_q;
   end
@@ -102,7 +136,7 @@ module fcm_matcher
   always_comb begin
     for (int t = 0; t < TERMS; t++) begin
       compare[t] = broadcast_valid_q
-                && (broadcast_index_q == offset[t])
+                && (broadcast_index_q == frame_offset[t])
                 && (((broadcast_word_q ^ value[t]) & mask[t]) == 32'd0);
     end
   end
@@ -127,9 +161,9 @@ module fcm_matcher
   // RULE VECTOR
   always_comb begin
     for (int t = 0; t < TERMS - 1; t++) begin
-      rules[t] = enable[t] && hits_q[t] && (!and_next[t] || hits_q[t+1]);
+      rules[t] = frame_enable[t] && hits_q[t] && (!frame_and_next[t] || hits_q[t+1]);
     end
-    rules[TERMS-1] = enable[TERMS-1] && hits_q[TERMS-1];
+    rules[TERMS-1] = frame_enable[TERMS-1] && hits_q[TERMS-1];
   end
 
   // READBACK

@@ -133,11 +133,16 @@ module fcm_parser
   assign content = open_frame && !word_eof && !word_other_set;
   assign length_next = (length_q == LENGTH_MAX) ? length_q : length_q + 1'b1;
 
+  // Bits enter in link order, as FC-FS sends them: bits 31:24 first, and each
+  // byte from its bit 0.
   function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [31:0] data);
     logic [31:0] next;
     next = crc;
-    for (int i = 31; i >= 0; i--) begin
-      next = {next[30:0], 1'b0} ^ ((next[31] ^ data[i]) ? CRC_POLY : 32'd0);
+    for (int byte_index = 3; byte_index >= 0; byte_index--) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        next = {next[30:0], 1'b0}
+             ^ ((next[31] ^ data[8 * byte_index + bit_index]) ? CRC_POLY : 32'd0);
+      end
     end
     return next;
   endfunction

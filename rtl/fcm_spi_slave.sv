@@ -13,7 +13,8 @@ module fcm_spi_slave
   output logic [15:0] req_addr,
   output logic [31:0] req_data,
   input  logic [7:0]  rsp_status,
-  input  logic [31:0] rsp_data
+  input  logic [31:0] rsp_data,
+  input  logic        core_running
 );
 
   // Rising edge that samples the last bit of each phase
@@ -99,9 +100,12 @@ module fcm_spi_slave
   assign is_read = opcode_q == OP_READ;
   assign is_read_clear = opcode_q == OP_READ_CLEAR;
 
-  assign issue_read = !spoiled_q && (is_read || is_read_clear) && bit_count_q == ADDRESS_END - 1'b1;
-  assign issue_write = !spoiled_q && is_write && bit_count_q == WRITE_END - 1'b1;
-  assign issue_commit = !spoiled_q && is_read_clear && bit_count_q == READ_END - 1'b1;
+  // A command is refused while the core is held in reset. The bridge then
+  // answers NOT_READY from its reset state, and no request is left over.
+  assign issue_read = !spoiled_q && core_running && (is_read || is_read_clear)
+                   && bit_count_q == ADDRESS_END - 1'b1;
+  assign issue_write = !spoiled_q && core_running && is_write && bit_count_q == WRITE_END - 1'b1;
+  assign issue_commit = !spoiled_q && core_running && is_read_clear && bit_count_q == READ_END - 1'b1;
 
   // REQUEST REGISTERS
   // Only rst_n clears these, so a request survives cs_n rising right after

@@ -97,6 +97,12 @@ to = ["u_core.u_spi_slave.response_q"]
 reason = "response registers, static in the core from the end of the core's response until the next request; the SPI slave loads them after the 8-cycle dummy byte, which covers the core's longest response"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.core_running_q"]
+to = ["u_core.u_running_sync.stage_q"]
+reason = "core-running flag, a level that rises once the core leaves reset; the SPI slave refuses commands until it has crossed"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
