@@ -259,8 +259,16 @@ With frames of 9 words or more the queue never overflows.
 A frame's counter and flow updates are all written within 38 core cycles of
 the cycle in which its EOF is read from the FIFO. This count latency counts
 both end cycles: with the EOF read in cycle 0 and the frame's last counter or
-flow write retiring at the end of cycle n, the latency is n + 1. The chip measures it for every complete, non-runt frame and keeps the
-largest value in register MAX_LATENCY.
+flow write retiring at the end of cycle n, the latency is n + 1. With an
+empty result queue the latency is 5 plus the number of rule pairs (rules 2p
+and 2p + 1) that hold a matching rule, and 6 for a frame that matches no rule
+(its flow update). This gives 28 with every rule matching at 46 terms, and 37
+at 64 terms. The chip measures the latency for every complete, non-runt frame
+and keeps the largest value in register MAX_LATENCY.
+
+A word whose second half-word is captured at ``rxclk`` rising edge k is
+written to the FIFO on edge k + 2, and the core reads it within 4 core cycles
+of that write.
 
 Flow table
 ~~~~~~~~~~
@@ -362,7 +370,9 @@ bit has been sampled. The dummy byte (8 ``sclk`` cycles) covers the core's
 longest response time, so ``sclk`` must not run faster than 20 MHz. Any other
 opcode is ignored and ``miso`` stays low to the end of the transfer. A
 transfer cut short, with ``cs_n`` rising before the command ends, has no
-effect. Two transfers need ``cs_n`` high for at least 50 ns between them.
+effect. A flow read cut short after its last address bit has still taken
+its copy into the holding register. Two transfers need ``cs_n`` high for at
+least 50 ns between them.
 
 Status byte
 ~~~~~~~~~~~
@@ -406,7 +416,8 @@ Register map
 ------------
 
 Addresses are 16-bit word addresses, each holding 32 bits. Reads of unmapped
-addresses return BAD_ADDRESS.
+addresses return BAD_ADDRESS. Bits that the table does not name read 0 and
+are ignored when written.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +505,7 @@ when it is of entry e. Otherwise they first take a new copy of entry e, as a
 FLOW_TAG read would. A host that reads FLOW_TAG(e) first and then the other
 three words of e therefore gets one consistent entry, whatever traffic passes
 in between. The holding register is cleared by ``rst_n`` and by a monitor
-reset.
+reset, so that it holds no entry and the next flow read takes a new copy.
 
 Resets
 ------
@@ -513,7 +524,7 @@ Resets
      - resets the parser, term hits, counter engine, flow pipeline, runt and overflow counters, and then runs the clear sweep. Configuration, the SPI port and the pass-through keep running.
    * - ``cs_n`` high
      - 50 ns
-     - clears the SPI bit counter and shift register (the transfer state, which ``rst_n`` does not clear). A write or read that has already been handed to the core is not affected. A transfer during which ``rst_n`` was low has no effect.
+     - clears the SPI bit counter and shift register (the transfer state, which ``rst_n`` does not clear). A write or read that has already been handed to the core is not affected. A transfer has no effect if ``rst_n`` is low at any time from its first ``sclk`` rising edge to its end. ``cs_n`` may fall while ``rst_n`` is low.
 
 The clear sweep writes zero to every counter and flow entry in 512 core cycles
 (4.27 us). Until it ends, READY is 0, words from the receive side are dropped

@@ -205,8 +205,11 @@ its write retires at the end of        27          36
 count latency                          28          37
 =====================================  ==========  ==========
 
-In general the latency is ``RULE_PAIRS + 5`` with an empty result queue. The
-limit is 38 (see Throughput), so 64 terms keeps one cycle in hand.
+The sweep issues only the rule pairs that hold a matching rule. With an
+empty result queue the latency is 5 plus the number of rule pairs (rules 2p
+and 2p + 1) that hold a matching rule, and 6 for a frame that matches no rule
+(its flow update). The limit is 38 (see Throughput), so 64 terms keeps one
+cycle in hand.
 
 Throughput
 ----------
