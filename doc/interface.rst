@@ -14,9 +14,20 @@ chip from it.
 
 This note covers three silicon revisions. Revisions 2 and 3 differ from
 release 1.1 in the ID register and in how an errored frame updates the flow
-table (see Flow table), and in nothing else that is seen at the ports.
-Revision 3 has the function of revision 2 and differs from it only in the ID
-register. A statement that names no revision holds for all three.
+table (see Flow table). Revision 3 also mends three faults of release 1.1 and
+revision 2. Those two revisions
+
+* take each content word into the CRC register from bit 31 down and expect
+  the CRC word to be the ones' complement of that register, so a frame with
+  a correct FC-FS CRC is counted as errored
+* compare each content word with the offset in force at that time, and form
+  the rule at the EOF with the enable and AND-with-next bits in force then
+* carry out or lose, once ``core_clk`` runs, a command whose issuing ``sclk``
+  edge came while the core was held in reset
+
+Nothing else that is seen at the ports differs between the revisions. A
+statement that names no revision holds for all three, except in these three
+points, where this note describes revision 3.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +49,9 @@ register. A statement that names no revision holds for all three.
    * - 3
      - 1.3
      - 0x46434D03
-     - full mask, with the function of revision 2 in the RTL. The two
-       registers are ordinary synthesized flops on the scan chains.
+     - full mask, with the function of revision 2 in the RTL and the three
+       faults above mended. The two registers are ordinary synthesized flops
+       on the scan chains.
 
 Ports
 -----
@@ -210,10 +222,14 @@ any other.
 
 * A frame is **good** when its CRC checks and it ends with a normal EOF. It is
   **errored** when the CRC fails or it ends with EOFa, EOFni or EOFdti.
-* The CRC is CRC-32 with polynomial 0x04C11DB7, preset to all ones, taken over
-  the content words most significant bit first. The transmitted CRC word is
-  the ones' complement of the register over header and payload, so a good
-  frame leaves the register at 0xC704DD7B after the CRC word.
+* The CRC follows FC-FS and is computed as in IEEE 802.3: CRC-32 with
+  polynomial 0x04C11DB7, preset to all ones, over the header and payload in
+  transmission order. That order takes bits 31:24 of each word first, then
+  23:16, 15:8 and 7:0, and each byte from its bit 0. The CRC word holds the
+  complemented CRC with its least significant byte in bits 31:24, which is
+  the IEEE 802.3 CRC-32 of the header and payload bytes read little-endian. A
+  good frame leaves the register (shifting towards bit 31) at 0xC704DD7B
+  after the CRC word.
 * A frame shorter than 9 words is a **runt**. It increments the runt counter
   of its class and nothing else.
 * A frame is **truncated** when a SOF, a realign flag or a monitor reset comes
@@ -388,7 +404,7 @@ Status byte
      - data is valid
    * - 0x81
      - NOT_READY
-     - counter or flow access while the monitor is in reset or its clear sweep; data is 0
+     - counter or flow access while the monitor is in reset or its clear sweep, or any read refused before the SPI port sees the core running (see Resets); data is 0
    * - 0x82
      - BAD_ADDRESS
      - unmapped address, or read and clear outside the counter space; data is 0
@@ -534,6 +550,20 @@ sweep ends is counted. During ``rst_n`` the transmit pins are driven low, and
 the pass-through delivers valid data from the third ``rxclk`` edge after the
 receive domain leaves reset.
 
+The SPI port refuses every command whose issuing ``sclk`` edge (the last
+address bit of a read, the last data bit of a write) comes before it sees the
+core running. A refused read or read and clear, of any address, registers
+included, answers NOT_READY with data 0 and has no effect. A refused write
+has no effect and is never carried out later, and LAST_WRITE does not report
+it (it reads 0x00 after ``rst_n``). The core raises its running flag on
+``core_clk`` edge 3 after ``rst_n`` rises (see below), and the flag reaches
+the SPI port through a two-flop synchronizer clocked by ``sclk`` and reset
+with the SPI domain. A command is therefore accepted only if its issuing edge
+is at least the third ``sclk`` rising edge after ``core_clk`` edge 3, counting
+only edges at which the SPI domain is out of reset, and one edge later when
+the first synchronizer flop takes the flag late. ``core_clk`` may be
+stopped while ``rst_n`` rises, and every command is refused until it runs.
+
 Leaving ``rst_n``
 ~~~~~~~~~~~~~~~~~
 
@@ -599,8 +629,10 @@ Ordering where requests meet
      - both take effect
    * - frame update and SPI read of the same flow entry
      - the held copy is the entry before or after the update, never a mix
-   * - configuration write during traffic
-     - takes effect within 5 core cycles; a frame open at that time may be matched with the old or the new value of the written term, other terms unchanged
+   * - TERM_CONTROL write during an open frame
+     - takes effect (readback, next frames) within 5 core cycles; each frame is matched with the offset, enable and AND-with-next bits in force at its SOF, so the write applies from the next frame
+   * - TERM_MASK or TERM_VALUE write during an open frame
+     - takes effect (readback, next frames) within 5 core cycles; the open frame may be matched with the old or the new value of the written word, other terms unchanged
    * - counter or flow access during the clear sweep
      - refused with NOT_READY, no effect
    * - access in the first cycle after the clear sweep ends

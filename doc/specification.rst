@@ -22,9 +22,10 @@ holds the pads and one ``fcm_core`` instance (``u_core``) with all the logic.
 
 This specification describes revision 3 (release 1.3), a full-mask build
 that has the function of revision 2 in its RTL: an errored frame never
-replaces a flow entry, and ID reads 0x46434D03 (see Revision 3). Release 1.1
-and revision 2 (release 1.2, a metal-only ECO on the 1.1 masks) are built
-from their own release commits. The figures of runs l15 and l16 are those of
+replaces a flow entry, and ID reads 0x46434D03. It also mends three faults
+of the earlier revisions (see Revision 3). Release 1.1 and revision 2
+(release 1.2, a metal-only ECO on the 1.1 masks) are built from their own
+release commits. The figures of runs l15 and l16 are those of
 release 1.1, and those of the revision 3 layout come from its release run.
 
 Units and data flow
@@ -54,7 +55,7 @@ Units and data flow
      - ordered sets, SOF class, CRC-32, content word index 0 to 63, D_ID and S_ID, frame length, runts and truncation
    * - ``fcm_matcher``
      - core
-     - ``TERMS`` terms in flops, one compare per term per word, sticky hits, AND with the next term, rule vector at EOF
+     - ``TERMS`` terms in flops, a copy of each term's offset, enable and AND-with-next bits taken at every SOF, one compare per term per word, sticky hits, AND with the next term, rule vector at EOF
    * - ``fcm_counter_engine``
      - core
      - two-entry result queue, sweep over rule pairs, two banks of read-modify-write with forwarding, SPI read and commit, clear sweep, runt and overflow counters in flops
@@ -63,7 +64,7 @@ Units and data flow
      - 9-bit hash of D_ID and S_ID, tag lookup, frame and word count update, replacement on a miss, entry snapshot for readout
    * - ``fcm_spi_slave``
      - sclk
-     - mode-0 shifter, opcode, address and data, request registers and toggle, MISO on the falling edge
+     - mode-0 shifter, opcode, address and data, request registers and toggle, MISO on the falling edge, no request until the core is seen running
    * - ``fcm_spi_bridge``
      - core
      - register map, request capture, static response registers, CONTROL, STATUS, LAST_WRITE, read-and-clear commit rule
@@ -476,6 +477,9 @@ set_false_path -hold.
    * - ``aligned``
      - rxclk, core
      - ``fcm_sync`` into STATUS
+   * - ``core_running_q``
+     - core, sclk
+     - ``fcm_sync`` (``u_running_sync``) into the SPI slave's request issue
 
 The FIFO has no read pointer going back to the write side, because the core
 reads each entry within 4 core cycles (33.3 ns) of its write, while writes
@@ -532,11 +536,16 @@ A reset of one domain alone does the following.
   already handed to the core is unaffected.
 * A domain whose clock is stopped when ``rst_n`` rises stays in reset until
   its clock gives two edges. The other domains run normally. With rxclk
-  stopped the core becomes READY, ALIGNED stays 0 and no words arrive.
+  stopped the core becomes READY, ALIGNED stays 0 and no words arrive. Note
+  that ``core_clk`` may be stopped while ``rst_n`` rises.
 
-No port accepts a transfer that would be lost. While the core is in reset or
-its clear sweep, the FIFO write side drops words and the bridge refuses
-counter and flow accesses with NOT_READY.
+No port accepts a transfer that would be lost. The core sets
+``core_running_q`` on its first edge out of reset, and the SPI slave issues
+no request until that flag has crossed through ``u_running_sync``, so no
+command waits behind a stopped ``core_clk``. A read that is refused this way
+answers NOT_READY with data 0 from the bridge's reset state. While the core
+is in reset or its clear sweep, the FIFO write side drops words and the
+bridge refuses counter and flow accesses with NOT_READY.
 
 The clear sweep writes zero to every counter and flow entry in 512 core
 cycles (4.27 us), which the flow macros set. READY must be set at most 520
@@ -931,12 +940,13 @@ Revision 3 (release 1.3) is a full-mask build on release 1.2. It takes the
 function of revision 2 into the RTL, the reference model, the testbench and
 the committed cases, so the flow table's errored-frame rule and its two
 registers become ordinary synthesized logic, and every layer is made anew.
-Nothing else changes in function, pinout, outline, memories, clocks, modes
-or limits. In the base layers it fixes what release 1.1 and the revision 2
-ECO showed. Every clock root that is placed from a pad takes its height from
-that pad instance's own core-side pin, and the spare flops and groups follow
-the rules of the section Spare cells. The RTL freeze moves to commit 944d209,
-which takes the revision 3 function into the RTL.
+The RTL also mends three faults of the earlier revisions, which the
+interface note lists. Nothing else changes in function, pinout, outline,
+memories, clocks, modes or limits. In the base layers it fixes what release
+1.1 and the revision 2 ECO showed. Every clock root that is placed from a pad
+takes its height from that pad instance's own core-side pin, and the spare
+flops and groups follow the rules of the section Spare cells. The RTL freeze
+for revision 3 is commit 0a359d2, which mends those faults.
 
 Release 1.1 and revision 2 are built from the commits that the release notes
 name for them (61442a6 and bce1cb4, which hold their own sign-off records). Revision 2 was a metal-only ECO on the 1.1 masks that
