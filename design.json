@@ -77,10 +77,7 @@
       "+test=reset_lengths +seed=2",
       "+test=reset_lengths +seed=3",
       "+test=runts",
-      "+test=errored",
-      "+test=crc_order",
-      "+test=term_control_write",
-      "+test=core_clock_stopped"
+      "+test=errored"
     ]
   },
   "spec": "doc/specification.rst",

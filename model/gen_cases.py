@@ -359,16 +359,24 @@ def frames(terms, revision):
     settings = {t: reference.Term(offset=t, mask=reference.MASK32, value=values[t], enable=True)
                 for t in range(terms)}
     case.configure(4, settings, fresh=False)
+    exact = [reference.counter_address(0, 6, t) for t in range(terms)]
+    before = [case.model.counters.get(addr, 0) for addr in exact]
     words = []
     for j in range(33):
         flip = 1 << j if j < 32 else 0
         content = [value ^ flip for value in values]
-        crc = (~reference.crc_of(content)) & reference.MASK32
+        crc = reference.crc_field(reference.crc_of(content))
         words += [(reference.K28_5 << 24 | reference.SOF_CODES[3][0], 0b1000)]
         words += [(w, 0) for w in content] + [(crc, 0)]
         words += [(reference.K28_5 << 24 | reference.EOF_CODES["normal"][0], 0b1000)]
     case.segment(words)
-    case.check(3, [reference.counter_address(0, 6, t) for t in range(terms)] + case.misc())
+    if [case.model.counters.get(addr, 0) - count for addr, count in zip(exact, before)] != [1] * terms:
+        raise ValueError(f"{case.name}: the near misses and exact values do not count once per term")
+    case.check(3, exact + case.misc())
+
+    # Part E: FC-FS CRC order, on a chip that the bench resets first (segments 5 and 6)
+    case.model.chip_reset()
+    crc_order(case, 5, 4)
     return case
 
 
@@ -493,6 +501,11 @@ def spi(terms, revision):
     either = [reference.counter_address(kind, 6, 3) for kind in (0, 1)]
     case.check(2, [a for a in case.counters(sets=(0, 2, 6), rules=rules, zero_sample=30) if a not in either]
                + case.misc())
+
+    # TERM_CONTROL writes inside frames, after the chip reset that follows the scan shift
+    # (segments 3 to 7)
+    case.model.chip_reset()
+    term_control_write(case, 4, 3)
     return case
 
 
@@ -688,22 +701,22 @@ def errored(terms, revision):
 
 
 # CRC ORDER
-def crc_order(terms, revision):
-    case = Case("crc_order", terms, revision, 1000 + terms)
-    case.configure(0, {0: reference.Term(enable=True)}, fresh=False)
+def crc_order(case, block, check):
+    """The minimum SOFn3 frame with rule 0 matching every frame, first with its FC-FS CRC word,
+    then with the word of the most significant bit first order."""
+    case.configure(block, {0: reference.Term(enable=True)}, fresh=False)
     ids = (0x010203, 0x040506)
     frame = reference.frame_words(2, *ids, [], sof=0xB53636, eof=0x95D5D5,
                                   header=[0x08290000, 0x00000000, 0x1234FFFF, 0x00000000])
     counters = [reference.counter_address(kind, counter_set, 0) for counter_set in (4, 5) for kind in (0, 1)]
     entry = reference.flow_index(*ids)
-    case.segment(frame)                                           # 0
-    case.check(0, counters + case.flow_addrs([entry]) + case.misc())
+    case.segment(frame)
+    case.check(check, counters + case.flow_addrs([entry]) + case.misc())
 
     # the same frame with its CRC word fed most significant bit first, which is errored
     frame[-2] = (0xB64325EF, 0)
-    case.segment(frame)                                           # 1
-    case.check(1, counters + case.flow_addrs([entry]) + case.misc())
-    return case
+    case.segment(frame)
+    case.check(check + 1, counters + case.flow_addrs([entry]) + case.misc())
 
 
 # TERM CONTROL WRITE
@@ -722,14 +735,15 @@ def placed_frame(rng, cls, placed, sof):
                                  header=content[2:6], r_ctl=content[0] >> 24, cs_ctl=content[1] >> 24)
 
 
-def term_control_write(terms, revision):
-    case = Case("term_control_write", terms, revision, 1100 + terms)
-    rng = case.random
+def term_control_write(case, block, check):
+    """Five frames of 57 content words, each with one TERM_CONTROL write landing inside it."""
+    # own seed, so that these frames do not change with the parts before them
+    rng = random.Random(1100 + case.terms)
     mask = reference.MASK32
     value = {term: rng.getrandbits(32) for term in (9, 10, 11, 12, 13, 14)}
     value[5] = 0x5A5A1234
     value[7] = 0x3C3C5678
-    case.configure(0, {
+    case.configure(block, {
         0: reference.Term(enable=True),
         5: reference.Term(offset=2, mask=mask, value=value[5]),
         7: reference.Term(offset=40, mask=mask, value=value[7], enable=True),
@@ -741,9 +755,9 @@ def term_control_write(terms, revision):
         14: reference.Term(offset=9, mask=mask, value=value[14], enable=True),
     })
 
-    # Segment n leads with idles, so that the bench can start the TERM_CONTROL write of
-    # configuration block n + 1 before the frame and land it inside. Check 2n is the outcome
-    # with the old value for the whole frame, check 2n + 1 with the new one.
+    # Frame n leads with idles, so that the bench can start its TERM_CONTROL write (configuration
+    # block + 1 + n) before the SOF and land it inside. Check + 2n holds the outcome with the old
+    # value for the whole frame, and the check after it the outcome with the new one.
     writes = [
         # term, new setting, SOF, placed content words, one outcome only
         (5, reference.Term(offset=6, mask=mask, value=value[5], enable=True), 0xB53939, {2: value[5]}, True),
@@ -760,19 +774,18 @@ def term_control_write(terms, revision):
         old = copy.deepcopy(case.model)
         reference.run_halfwords(old, reference.halfwords(words + [IDLE_WORD] * 2))
         case.model.set_term(term, setting)
-        case.segment(words)
-        case.config.append((number + 1, *setting.writes(term)[0]))
+        segment = case.segment(words)
+        case.config.append((block + 1 + number, *setting.writes(term)[0]))
         addrs = [reference.counter_address(kind, cls << 1 | errored, rule)
                  for rule in (0, term, term + 1) for errored in (0, 1) for kind in (0, 1)] + case.misc()
         outcomes = [[old.read(addr)[1] for addr in addrs], [case.model.read(addr)[1] for addr in addrs]]
         if single and outcomes[0] != outcomes[1]:
-            raise ValueError(f"{case.name}: segment {number} counts differently with the old and new value")
+            raise ValueError(f"{case.name}: segment {segment} counts differently with the old and new value")
         new = case.model
         case.model = old
-        case.check(2 * number, addrs)
+        case.check(check + 2 * number, addrs)
         case.model = new
-        case.check(2 * number + 1, addrs)
-    return case
+        case.check(check + 2 * number + 1, addrs)
 
 
 def release_terms(package="rtl/fcm_pkg.sv"):
@@ -795,8 +808,7 @@ def main():
     for terms in args.terms or sorted({release_terms(), 64}):
         folder = os.path.join(args.out, f"terms{terms}")
         os.makedirs(folder, exist_ok=True)
-        for build in (workload, frames, flows, forwarding, spi, resets, reset_lengths, runts, errored, crc_order,
-                      term_control_write):
+        for build in (workload, frames, flows, forwarding, spi, resets, reset_lengths, runts, errored):
             case = build(terms, args.revision)
             case.write(folder)
             print(f"{folder}/{case.name}: {len(case.segments)} segments, "

@@ -1,7 +1,7 @@
 # SETTINGS
 
 BENCH_RUNS := workload frames flows forwarding forwarding:2 spi resets reset_lengths:1 reset_lengths:2 \
-  reset_lengths:3 runts errored crc_order term_control_write core_clock_stopped
+  reset_lengths:3 runts errored
 BENCH_PRESET_RUNS := runt_carry
 BENCH_OUT := build/ver
 BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref

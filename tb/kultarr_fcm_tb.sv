@@ -679,11 +679,8 @@ module kultarr_fcm_tb;
   // RUN CONTROL
   initial begin
     #(0.1);
-    // core_clock_stopped plays no segment and reads no case tables
-    if (test_name != "core_clock_stopped") begin
-      load_stream();
-      load_tables();
-    end
+    load_stream();
+    load_tables();
     case (test_name)
       "workload": test_workload();
       "frames": test_frames();
@@ -695,9 +692,6 @@ module kultarr_fcm_tb;
       "runts": test_runts();
       "errored": test_errored();
       "runt_carry": test_runt_carry();
-      "crc_order": test_crc_order();
-      "term_control_write": test_term_control_write();
-      "core_clock_stopped": test_core_clock_stopped();
       default: fail({"unknown test ", test_name});
     endcase
     report_passthrough();

@@ -80,6 +80,28 @@ task automatic test_frames();
   core_cycles(100);
   run_check(3);
   check_latency(1'b0);
+
+  // The minimum SOFn3 frame carries the IEEE 802.3 CRC-32 of its header with the least
+  // significant byte first on the link, as FC-FS sends it. Rule 0 matches every frame.
+  bring_up();
+  apply_config(5);
+  play_wait(5);
+  #(2000.0);
+
+  // frame counters of rule 0 in sets {2, good} and {2, errored}, then flow entry 405
+  expect_reg(16'h1100, STATUS_OK, 32'h1);
+  expect_reg(16'h1140, STATUS_OK, 32'h0);
+  expect_reg(16'h4654, STATUS_OK, 32'h8201_0203);
+  expect_reg(16'h4656, STATUS_OK, 32'h1);
+  expect_reg(16'h4657, STATUS_OK, 32'h9);
+  run_check(4);
+
+  // CRC word 0xB64325EF, fed most significant bit first, is errored and counts in the entry
+  play_wait(6);
+  #(2000.0);
+  expect_reg(16'h1100, STATUS_OK, 32'h1);
+  expect_reg(16'h1140, STATUS_OK, 32'h1);
+  run_check(5);
 endtask
 
 // FLOWS
@@ -434,6 +456,9 @@ task automatic test_spi();
   scan_shift();
   check_terms_after_shift();
   bring_up();
+
+  // TERM_CONTROL written while a frame is open, on the chip just reset
+  term_control_writes();
 endtask
 
 // SCAN SHIFT
@@ -704,6 +729,9 @@ task automatic test_resets();
 
   // rst_n exit, edge by edge
   check_reset_exit();
+
+  // rst_n released while core_clk is stopped
+  core_clock_stopped();
 endtask
 
 // RESET LENGTHS
@@ -1079,32 +1107,6 @@ task automatic test_errored();
   expect_reg(ADDR_ID, STATUS_OK, REVISION_ID);
 endtask
 
-// CRC ORDER
-// The minimum SOFn3 frame carries the IEEE 802.3 CRC-32 of its header with the least
-// significant byte first on the link, as FC-FS sends it. Rule 0 matches every frame.
-task automatic test_crc_order();
-  watchdog_ns = 1.0e6;
-  bring_up();
-  apply_config(0);
-  play_wait(0);
-  #(2000.0);
-
-  // frame counters of rule 0 in sets {2, good} and {2, errored}, then flow entry 405
-  expect_reg(16'h1100, STATUS_OK, 32'h1);
-  expect_reg(16'h1140, STATUS_OK, 32'h0);
-  expect_reg(16'h4654, STATUS_OK, 32'h8201_0203);
-  expect_reg(16'h4656, STATUS_OK, 32'h1);
-  expect_reg(16'h4657, STATUS_OK, 32'h9);
-  run_check(0);
-
-  // CRC word 0xB64325EF, fed most significant bit first, is errored and counts in the entry
-  play_wait(1);
-  #(2000.0);
-  expect_reg(16'h1100, STATUS_OK, 32'h1);
-  expect_reg(16'h1140, STATUS_OK, 32'h1);
-  run_check(1);
-endtask
-
 // TERM CONTROL WRITE
 // Half-word offset of the first SOF in a segment, from its first half-word.
 function automatic int sof_offset(int number);
@@ -1161,10 +1163,11 @@ task automatic run_either_check(int check);
   note($sformatf("check %0d: %0d registers, %0d misses, %s", check, count, neither, outcome));
 endtask
 
-// Plays a segment and lands the write of configuration block number + 1 while the given
-// content word of the segment's frame is on rxd. The segment leads with idles long enough
-// for the write to start before its SOF.
-task automatic frame_with_write(input int number, input int content_word);
+// Plays a segment and lands the single write of a configuration block while the given content
+// word of the segment's frame is on rxd, then reads the check made with the old value and the
+// one after it made with the new value. The segment leads with idles long enough for the write
+// to start before its SOF.
+task automatic frame_with_write(input int number, input int block, input int check, input int content_word);
   logic [15:0] addr;
   logic [31:0] data;
   real target;
@@ -1172,12 +1175,12 @@ task automatic frame_with_write(input int number, input int content_word);
   addr = 16'h0;
   data = 32'h0;
   for (int i = 0; i < TABLE_WORDS && config_mem[i][55:48] != 8'hFF; i++)
-    if (config_mem[i][55:48] == number + 1) begin
+    if (config_mem[i][55:48] == block) begin
       addr = config_mem[i][47:32];
       data = config_mem[i][31:0];
     end
   if (addr == 16'h0)
-    fail($sformatf("configuration block %0d is empty", number + 1));
+    fail($sformatf("configuration block %0d is empty", block));
 
   first_eof = eof_count;
   fork
@@ -1195,31 +1198,30 @@ task automatic frame_with_write(input int number, input int content_word);
   expect_reg(ADDR_LAST_WRITE, STATUS_OK, {24'h0, STATUS_OK});
   expect_reg(addr, STATUS_OK, data);
   core_cycles(100);
-  run_either_check(2 * number);
+  run_either_check(check);
 endtask
 
 // Each frame holds 57 content words and is matched with the TERM_CONTROL value in force at its
-// SOF or with the one written during it, never with a mix of the two.
-task automatic test_term_control_write();
-  watchdog_ns = 1.5e6;
-  bring_up();
-  apply_config(0);
+// SOF or with the one written during it, never with a mix of the two. The spi run plays these
+// frames as segments 3 to 7, with configuration blocks 4 to 9 and checks 3 to 12.
+task automatic term_control_writes();
+  apply_config(4);
 
   // term 5 at offset 2 disabled, then offset 6 enabled: neither value matches
-  frame_with_write(0, 24);
+  frame_with_write(3, 5, 3, 24);
   expect_reg(16'h1185, STATUS_OK, 32'h0);
 
   // term 7 at offset 40, then offset 2: both values match
-  frame_with_write(1, 20);
+  frame_with_write(4, 6, 5, 20);
   expect_reg(16'h1087, STATUS_OK, 32'h1);
 
   // term 9 loses AND-with-next and moves past its hit at offset 3: neither value matches
-  frame_with_write(2, 24);
+  frame_with_write(5, 7, 7, 24);
   expect_reg(16'h1009, STATUS_OK, 32'h0);
 
   // AND-with-next set and cleared, with term 12 and term 14 never hit
-  frame_with_write(3, 24);
-  frame_with_write(4, 24);
+  frame_with_write(6, 8, 9, 24);
+  frame_with_write(7, 9, 11, 24);
 endtask
 
 // CORE CLOCK STOPPED
@@ -1233,11 +1235,10 @@ task automatic check_refused(input string sent, input logic [15:0] addr, input l
     fail($sformatf("%04h reads %08h after %s with the core in reset, expected %08h", addr, data, sent, expected));
 endtask
 
-task automatic test_core_clock_stopped();
+task automatic core_clock_stopped();
   logic [7:0] status;
   logic [31:0] data;
   string sent [3] = '{"one write", "two writes", "an ID read and two writes"};
-  watchdog_ns = 1.0e6;
   for (int commands = 0; commands < 3; commands++) begin
     stop_core_clock();
     chip_reset(CHIP_RESET_MIN);
