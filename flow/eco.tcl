@@ -332,7 +332,9 @@ proc repair_round {block round} {
       lappend sinks $inst
     }
   }
-  repair_timing -setup -repair_tns 100 -setup_margin 0.15 -skip_buffer_removal -skip_buffering
+  # A cloned gate takes some of its loads along, and OpenROAD stops with ODB-0370 when one of
+  # them is a held clock sink (run l32, at a scan input of a term register).
+  repair_timing -setup -repair_tns 100 -setup_margin 0.15 -skip_buffer_removal -skip_buffering -skip_gate_cloning
   remove_strung_rebuffers $block
   repair_hold -hold_margin 0.05
   foreach inst $sinks {
