@@ -34,17 +34,6 @@ module fcm_matcher
   logic [TERMS-1:0]       frame_enable;
   logic [TERMS-1:0]       frame_and_next;
 
-  // Each frame is matched with the control fields in force at its SOF, so
-  // that a TERM_CONTROL write during the frame applies from the next one.
-  logic frame_clock;
-
-  fcm_clock_gate u_frame_gate (
-    .clk         (clk),
-    .enable      (frame_start),
-    .test_enable (scan_en),
-    .gated_clk   (frame_clock)
-  );
-
   for (genvar t = 0; t < TERMS; t++) begin : g_term
     logic        term_clock;
     logic [5:0]  offset_q;
@@ -85,16 +74,21 @@ module fcm_matcher
     end
 
     // FRAME COPY
+    // Each frame is matched with the control fields in force at its SOF, so
+    // that a TERM_CONTROL write during the frame applies from the next one.
+    // The copy sits on the ungated clock. Behind a clock gate of its own it
+    // arrived later than every other core register and took the core skew
+    // over its limit (run l32).
     logic [5:0] frame_offset_q;
     logic       frame_enable_q;
     logic       frame_and_next_q;
 
-    always_ff @(posedge frame_clock or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         frame_offset_q <= '0;
         frame_enable_q <= 1'b0;
         frame_and_next_q <= 1'b0;
-      end else begin
+      end else if (frame_start) begin
         frame_offset_q <= offset_q;
         frame_enable_q <= enable_q;
         frame_and_next_q <= and_next_q;

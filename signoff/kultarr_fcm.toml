@@ -58,8 +58,8 @@ reason = "the board's 8 pF load is above the output pad's Liberty limit; the pad
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_fifo.wr_gray_q"]
-reason = "FIFO write pointer in Gray code into u_wr_gray_sync"
+from = ["u_core.u_fifo.wr_gray_q", "u_core.u_fifo.wr_pointer_q[2]"]
+reason = "FIFO write pointer in Gray code into u_wr_gray_sync. Its top bit equals the binary pointer's top bit, so synthesis keeps one flop for both, named wr_pointer_q[2]"
 
 [[crossing]]
 scheme = "qualified"
