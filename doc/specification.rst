@@ -609,8 +609,10 @@ Floorplan
 The plan's first figures came from 550,000 um2 of standard cells at 48
 terms. The figures below are those of the synthesized netlist at 46 terms
 after the timing changes to the RTL (31,031 logic cells, 507,595 um2, and
-595,121 um2 with every flop counted at its scan flop's area). The floorplan
-stage derives them from the netlist at every run.
+595,121 um2 with every flop counted at its scan flop's area). The outline
+is frozen at these figures, so the floorplan stage keeps the core at
+1173.6 x 2347.38 um (2445 sites by 621 rows) and reports the utilization of
+each netlist, 53.1% for revision 3.
 
 * Utilization is (standard cells + macros) / core area on the synthesized
   netlist with scan, measured by a query over CORE and BLOCK masters. The
@@ -618,7 +620,7 @@ stage derives them from the netlist at every run.
   corners, bond pads and IO filler.
 * Core area is (595,121 + 836,469) / 0.52 = 2.753 mm2. With the core twice as
   tall as wide and snapped to the row and site grid this is
-  1173.12 x 2347.38 um (the plan's first figure was 1155 x 2310 um).
+  1173.6 x 2347.38 um (the plan's first figure was 1155 x 2310 um).
 * The die adds about 365 um a side (140 um for the bond pads and seal ring,
   180 um of pad, 45 um for the core ring), rounded up to whole microns so
   that the pad rows fill exactly: 1904 x 3080 um, or 5,864,320 um2.

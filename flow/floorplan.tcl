@@ -10,16 +10,16 @@ set dbu [$block getDbUnitsPerMicron]
 remove_synthesis_buffers $block
 
 # CORE SIZE
-set utilization 0.52
+# The outline is frozen at the specification's die area. The core was sized at 52% utilization
+# from the netlist of release 1.0, and a later netlist raises the utilization instead.
 set areas [design_areas $block]
 set placed_area [expr { [dict get $areas scan_area] + [dict get $areas macro_area] }]
-set core_area [expr { $placed_area / $utilization }]
 
 set site [[$db findMaster sg13g2_inv_1] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set core_width [expr { round(sqrt($core_area / 2.0) * $dbu / $site_width) * $site_width }]
-set core_height [expr { round(2.0 * $core_width / $row_height) * $row_height }]
+set core_width [expr { 2445 * $site_width }]
+set core_height [expr { 621 * $row_height }]
 
 # DIE SIZE
 # From the die edge inwards: seal ring, bond pad, pad, and the band that

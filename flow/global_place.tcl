@@ -325,7 +325,11 @@ edge_region transmit_strip [expr {[$core xMax] - $strip}] [$core xMax] {u_core.u
 
 # GLOBAL PLACEMENT
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# At a target density of 0.60 the revision 3 netlist, with the frame copies, put 37 matcher
+# registers above the lowest counter macro, and their readback and clock nets went round it
+# (run l32: leaf clock nets of 1.1 to 1.6 mm over 400 to 540 um of pins, 273 ps of clock slew).
+# At 0.65 none lies above it.
+global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
 
 # The placement is legalized here, so that the keep-out and scan checks after this stage see
 # final positions and the chains are stitched between legal sites.
