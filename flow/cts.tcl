@@ -936,21 +936,72 @@ check_delay_chains $block
 check_port_registers $block
 
 # SPARE FLOPS INSIDE THE SPREAD
+# Repair and legalization after the spares went on moved them by up to 0.16 ns, and in run l34
+# an rxclk spare on a line of its own became the latest sink. A spare on its own line that lies
+# within 20 ps of an end loses the last of its small buffers, or gets one more, one at a time.
+proc trim_spare {name port earliest latest} {
+  set clock_pin [[$::block findInst $name] findITerm CLK]
+  for {set step 1} {$step <= 8} {incr step} {
+    estimate_parasitics -placement
+    set arrival [sink_latency $port $name/CLK]
+    set leaf [[driver_of [$clock_pin getNet]] getInst]
+    if {![string match clkbuf_${name}_* [$leaf getName]] || \
+        ($arrival > $earliest + 0.02 && $arrival < $latest - 0.02)} {
+      return
+    }
+    set input [[$leaf findITerm A] getNet]
+    set previous [[driver_of $input] getInst]
+    if {$arrival >= $latest - 0.02 && [string match clkbuf_${name}_delay* [$previous getName]]} {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect [[$previous findITerm A] getNet]
+      odb::dbInst_destroy $previous
+      odb::dbNet_destroy $input
+      puts [format "cts: spare %s at %.3f ns, one small buffer taken out" $name $arrival]
+    } elseif {$arrival <= $earliest + 0.02} {
+      lassign [location_of $clock_pin] x y
+      set added [clock_buffer clkbuf_${name}_trim$step sg13g2_buf_1 [expr {$x / double($::dbu)}] \
+        [expr {$y / double($::dbu)}] $input]
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $added
+      puts [format "cts: spare %s at %.3f ns, one small buffer added" $name $arrival]
+    } else {
+      return
+    }
+  }
+}
+
+estimate_parasitics -placement
+foreach port {rxclk core_clk sclk} {
+  lassign [clock_spread $port] earliest latest
+  foreach name [lsort -dictionary [dict keys $spare_clocks]] {
+    if {[dict get $spare_clocks $name] eq $port} {
+      trim_spare $name $port $earliest $latest
+    }
+  }
+}
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 foreach port {rxclk core_clk sclk} {
   lassign [clock_spread $port] earliest latest
   set spare_earliest inf
   set spare_latest -inf
+  set ends {}
   foreach name [dict keys $spare_clocks] {
     if {[dict get $spare_clocks $name] eq $port} {
       set arrival [sink_latency $port $name/CLK]
       set spare_earliest [expr {min($spare_earliest, $arrival)}]
       set spare_latest [expr {max($spare_latest, $arrival)}]
+      if {$arrival <= $earliest || $arrival >= $latest} {
+        lappend ends [format "%s %.3f ns" $name $arrival]
+      }
     }
   }
-  puts [format "cts: %s sinks %.3f to %.3f ns, spare flops %.3f to %.3f ns at the slow corner"     $port $earliest $latest $spare_earliest $spare_latest]
-  if {$spare_earliest <= $earliest || $spare_latest >= $latest} {
-    error "cts: a spare flop is an end of the $port tree"
+  puts [format "cts: %s sinks %.3f to %.3f ns, spare flops %.3f to %.3f ns at the slow corner" \
+    $port $earliest $latest $spare_earliest $spare_latest]
+  if {[llength $ends]} {
+    error "cts: a spare flop is an end of the $port tree: [join $ends {, }]"
   }
 }
 

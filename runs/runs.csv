@@ -38,3 +38,6 @@ l27,386c896,9_cts,,,,,,,clock tree stage from l20's placed database; stopped: no
 l28,f6c5948,9_cts,,,,,,,clock tree stage from l20's placed database; stopped: still no line for spare_18_flop
 l29,e5202f9,9_cts,,,,,,,clock tree stage from l20's placed database; stopped: no trunk and no leaf for spare_18_flop; the 20 um halo of the clear-path test covered its channel
 l30,fbaa8e8,9_cts,0.057,0.000,0.016,,,,clock tree stage from l20's placed database completed: 85 spares (39 on lines of their own) inside the spreads on estimates; worst spare leaf slew 0.080 ns typ; core spread 0.499 ns on estimates (0.462 in l20); stopped before global routing at the end of the session
+l31,a52ac42,9_cts,,,,,,,pathfinder of the revision 3 flow on the unmended RTL; stopped by hand in the clock tree stage once the mended RTL was laid out in l32
+l32,0a359d2,final,0.756,0.000,0.089,0,0,828246,mended RTL with the frame copies behind one clock gate; first ECO round stopped with ODB-0370 (repair_timing cloning onto a held scan input) and ran again at 7436f1e; sign-off at 7436f1e failed crossings (wr_pointer_q[2] unlisted) clocks (272.98 ps at term 18 typ) goals (die 1913 x 3098 um) and record; core skew 0.621 ns on the extraction
+l33,b578f8a,9_cts,0.129,0.000,0.068,,,,one frame-copy clock gate per term (not committed); core 2.474 to 3.192 ns on placement estimates; stopped
