@@ -319,11 +319,135 @@ proc clear_decaps {block insts} {
 # such a net (RSZ-0074). Only what repair added or resized is legalized, with every other cell
 # locked meanwhile. A net is routed again when its pins changed or a cell on it is new, resized
 # or moved.
+# SPARE FLOPS ON THE EXTRACTION
+# The clock tree stage puts each spare flop inside its tree's spread on the placement estimates,
+# which overstate the tree's long wires more than a spare's line. In run l34 two rxclk spares on
+# lines of their own read up to 0.084 ns after the latest rxclk register on the extraction, and a
+# core spare shared the latest leaf. Each round therefore judges the spares on the previous
+# stage's extraction at the slow corner. A spare within 20 ps of the latest sink loses small
+# buffers of its own line, about 60 ps each, or else joins the input net of its leaf buffer, one
+# level up the tree. One within 20 ps of the earliest sink gets a small buffer in front of it.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_latency {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [$path tag] -> clock mark]} {
+    return ""
+  }
+  set edge [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+  return [list [expr {([$path arrival] - $edge) * 1e9}] $clock]
+}
+
+proc spare_trim {block round} {
+  sta::find_timing_cmd 1
+  set spread [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set found [clock_latency $pin]
+    if {[string match spare_* $name] || $found eq ""} {
+      continue
+    }
+    dict lappend spread [lindex $found 1] [lindex $found 0]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+          set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+          set found [expr {$pin eq "" ? "" : [clock_latency $pin]}]
+          if {$found ne ""} {
+            dict lappend spread [lindex $found 1] [lindex $found 0]
+          }
+        }
+      }
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_[0-9]+_flop$} $name]} {
+      continue
+    }
+    set found [clock_latency [sta::find_pin $name/CLK]]
+    if {$found eq ""} {
+      continue
+    }
+    lassign $found latency clock
+    set sorted [lsort -real [dict get $spread $clock]]
+    set earliest [lindex $sorted 0]
+    set latest [lindex $sorted end]
+    set clock_pin [$inst findITerm CLK]
+    set leaf [[driver_of [$clock_pin getNet]] getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {$latency >= $latest - 0.02} {
+      set excess [expr {$latency - $latest + 0.03}]
+      set own [string match clkbuf_${name}_* [$leaf getName]]
+      set removed 0
+      while {$own && $removed < int(ceil($excess / 0.06))} {
+        set input [[$leaf findITerm A] getNet]
+        set previous [[driver_of $input] getInst]
+        if {![regexp "^clkbuf_${name}_(delay|trim)" [$previous getName]]} {
+          break
+        }
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect [[$previous findITerm A] getNet]
+        odb::dbInst_destroy $previous
+        odb::dbNet_destroy $input
+        incr removed
+      }
+      set input [[$leaf findITerm A] getNet]
+      if {$removed} {
+        puts [format "eco: spare %s at %.3f ns, latest other sink %.3f ns: small buffers taken out, %d" \
+          $name $latency $latest $removed]
+      } elseif {[llength [$input getITerms]] > 8} {
+        puts [format "eco: spare %s at %.3f ns, latest other sink %.3f ns: left, since %s has no room" \
+          $name $latency $latest [$input getName]]
+      } else {
+        $clock_pin disconnect
+        $clock_pin connect $input
+        set output [[$leaf findITerm X] getNet]
+        if {![llength [$output getITerms]] || ([llength [$output getITerms]] == 1)} {
+          odb::dbInst_destroy $leaf
+          odb::dbNet_destroy $output
+        }
+        puts [format "eco: spare %s at %.3f ns, latest other sink %.3f ns: moved to the input of %s" \
+          $name $latency $latest [$input getName]]
+      }
+      incr moved
+    } elseif {$latency <= $earliest + 0.02} {
+      set net [$clock_pin getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${name}_delay_$round]
+      set output [odb::dbNet_create $block ${name}_delay_${round}_out]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $clock_pin disconnect
+      $clock_pin connect $output
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      puts [format "eco: spare %s at %.3f ns, earliest other sink %.3f ns: a small buffer put in front" \
+        $name $latency $earliest]
+      incr moved
+    }
+    $inst setDoNotTouch $held
+  }
+  puts "eco: $moved spare flops moved inside their trees' spreads"
+}
+
 proc repair_round {block round} {
   set cells_before [cell_state $block]
   set nets_before [net_state $block]
 
   global_route -start_incremental
+  spare_trim $block $round
   upsize_slow_drivers $block
   set sinks {}
   foreach inst [$block getInsts] {
