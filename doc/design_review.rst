@@ -190,4 +190,4 @@ layout for the first time in its release run, which is still to come.
      - "Every core register within 300 um of a spare group" is met with one group at 280 um and the next at 600 um. The revision 2 change took seven cells from four groups, because a group holds one cell of each kind, so its second flop and its gates would come from 600 um away.
      - low
      - Spare groups are placed on free rows wherever logic sits, the three macro channels of each band included. Every core-clock register lies within 300 um of two groups whose flops are on ungated core leaves, and every rxclk and sclk register within 300 um of a spare flop of its own clock.
-     - the spare coverage of the floorplan check on the placed design (``scripts/check_floorplan.tcl``, ``make ci-place`` in CI), seen to fail on its bad input (``make check-floorplan-bad``, where ``tests/cases/check_floorplan/cleared_area.tcl`` removes the 15 groups within 400 um of the core register nearest the core centre and 710 of 5,456 core registers lose their second group), which CI repeats; release run
+     - the spare coverage of the floorplan check on the placed design (``scripts/check_floorplan.tcl``, ``make ci-place`` in CI), seen to fail on its bad input (``make check-floorplan-bad``, where ``tests/cases/check_floorplan/cleared_area.tcl`` removes the spare groups within 400 um of the core register nearest the core centre; in CI on 6cb95c0 that took 9 groups, and 665 of 5,824 core registers lost their second group), which CI repeats; release run

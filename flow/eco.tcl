@@ -325,8 +325,11 @@ proc clear_decaps {block insts} {
 # lines of their own read up to 0.084 ns after the latest rxclk register on the extraction, and a
 # core spare shared the latest leaf. Each round therefore judges the spares on the previous
 # stage's extraction at the slow corner. A spare within 20 ps of the latest sink loses small
-# buffers of its own line, about 60 ps each, or else joins the input net of its leaf buffer, one
-# level up the tree. One within 20 ps of the earliest sink gets a small buffer in front of it.
+# buffers of its own line, about 60 ps each. Failing that it moves to the nearest ungated leaf
+# within 300 um, clear of the macros, whose registers lie 50 ps inside both ends of the spread,
+# and a line of its own that is left without a load is taken out. A spare on a shared leaf with
+# no such leaf near joins the leaf buffer's input net, one level up the tree. One within
+# 20 ps of the earliest sink gets a small buffer in front of it.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
@@ -343,6 +346,82 @@ proc clock_latency {pin} {
   }
   set edge [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
   return [list [expr {([$path arrival] - $edge) * 1e9}] $clock]
+}
+
+# A leaf buffer whose path back to its pad holds buffers only, and which drives registers only.
+proc ungated_leaf {inst} {
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  set registers {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match spare_* [[$iterm getInst] getName]]} {
+      return {}
+    }
+    lappend registers $iterm
+  }
+  set current $inst
+  while {[string match sg13g2_buf_* [[$current getMaster] getName]]} {
+    set input [[$current findITerm A] getNet]
+    set driver [expr {$input eq "NULL" ? "NULL" : [driver_of $input]}]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set current [$driver getInst]
+  }
+  if {[[$current getMaster] getName] ne "sg13g2_IOPadIn"} {
+    return {}
+  }
+  return $registers
+}
+
+proc clear_of_macros {x_1 y_1 x_2 y_2} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {min($x_1, $x_2) < [$box xMax] && max($x_1, $x_2) > [$box xMin] \
+          && min($y_1, $y_2) < [$box yMax] && max($y_1, $y_2) > [$box yMin]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc nearest_leaf {block inst clock earliest latest} {
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set best NULL
+  set best_distance [expr {300.0 * $dbu}]
+  foreach leaf [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance >= $best_distance || ![clear_of_macros $x $y $leaf_x $leaf_y]} {
+      continue
+    }
+    set registers [ungated_leaf $leaf]
+    if {![llength $registers] || [llength $registers] >= 8} {
+      continue
+    }
+    set register [lindex $registers 0]
+    set found [clock_latency [sta::find_pin "[[$register getInst] getName]/CLK"]]
+    if {$found eq "" || [lindex $found 1] ne $clock} {
+      continue
+    }
+    set arrival [lindex $found 0]
+    if {$arrival > $earliest + 0.05 && $arrival < $latest - 0.05} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 proc spare_trim {block round} {
@@ -403,23 +482,41 @@ proc spare_trim {block round} {
         odb::dbNet_destroy $input
         incr removed
       }
-      set input [[$leaf findITerm A] getNet]
+      set target [expr {$removed ? "NULL" : [nearest_leaf $block $inst $clock $earliest $latest]}]
       if {$removed} {
         puts [format "eco: spare %s at %.3f ns, latest other sink %.3f ns: small buffers taken out, %d" \
           $name $latency $latest $removed]
-      } elseif {[llength [$input getITerms]] > 8} {
-        puts [format "eco: spare %s at %.3f ns, latest other sink %.3f ns: left, since %s has no room" \
-          $name $latency $latest [$input getName]]
+      } elseif {$target eq "NULL"} {
+        set input [[$leaf findITerm A] getNet]
+        if {![string match clkbuf_${name}_* [$leaf getName]] && [llength [$input getITerms]] <= 8} {
+          $clock_pin disconnect
+          $clock_pin connect $input
+          puts [format "eco: spare %s at %.3f ns, latest other sink %.3f ns: no leaf within 300 um fits, moved to the input of %s" \
+            $name $latency $latest [$input getName]]
+        } else {
+          puts [format "eco: spare %s at %.3f ns, latest other sink %.3f ns: no leaf within 300 um fits, left" \
+            $name $latency $latest]
+        }
       } else {
         $clock_pin disconnect
-        $clock_pin connect $input
-        set output [[$leaf findITerm X] getNet]
-        if {![llength [$output getITerms]] || ([llength [$output getITerms]] == 1)} {
+        $clock_pin connect [[$target findITerm X] getNet]
+        # A line of the spare's own that now drives nothing is taken out back to its trunk.
+        while {[string match clkbuf_${name}_* [$leaf getName]]} {
+          set output [[$leaf findITerm X] getNet]
+          if {[llength [$output getITerms]] > 1} {
+            break
+          }
+          set input [[$leaf findITerm A] getNet]
           odb::dbInst_destroy $leaf
           odb::dbNet_destroy $output
+          set driver [driver_of $input]
+          if {$driver eq "NULL"} {
+            break
+          }
+          set leaf [$driver getInst]
         }
-        puts [format "eco: spare %s at %.3f ns, latest other sink %.3f ns: moved to the input of %s" \
-          $name $latency $latest [$input getName]]
+        puts [format "eco: spare %s at %.3f ns, latest other sink %.3f ns: moved to leaf %s" \
+          $name $latency $latest [$target getName]]
       }
       incr moved
     } elseif {$latency <= $earliest + 0.02} {
