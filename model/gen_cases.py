@@ -506,6 +506,11 @@ def spi(terms, revision):
     # (segments 3 to 7)
     case.model.chip_reset()
     term_control_write(case, 4, 3)
+
+    # TERM_CONTROL of every term written inside a frame, on a chip reset again (segment 8,
+    # configuration blocks 10 and 11, check 13)
+    case.model.chip_reset()
+    term_control_sweep(case, 10, 11, 13)
     return case
 
 
@@ -786,6 +791,59 @@ def term_control_write(case, block, check):
         case.check(check + 2 * number, addrs)
         case.model = new
         case.check(check + 2 * number + 1, addrs)
+
+
+# TERM CONTROL SWEEP
+SWEEP_OFFSET = 40        # old offset of every term, a payload word
+SWEEP_PAYLOAD = 41       # 48 content words, so offset 63 is never compared
+SWEEP_GAP = 30           # idles between frames, so that the writes run back to back
+SWEEP_LEAD = 80
+
+
+def term_control_sweep(case, setup, block, check):
+    """One frame per term, from the last term down, each with a TERM_CONTROL write to its term
+    that lands before content word SWEEP_OFFSET. Every term starts at that offset, enabled,
+    without AND-with-next and with mask 0, so it hits every frame. The write moves it to offset
+    63, disables it and sets AND-with-next. Only the value in force at the SOF counts the
+    frame, and the offset, the enable or the AND-with-next bit taken from the new value alone
+    loses it."""
+    rng = random.Random(1200 + case.terms)
+    terms = case.terms
+    case.configure(setup, {t: reference.Term(offset=SWEEP_OFFSET, enable=True) for t in range(terms)})
+    eofs = [code for code in reference.EOF_CODES["normal"] if code >> 16 == 0x95]
+    words = [IDLE_WORD] * SWEEP_LEAD
+    reference.run_halfwords(case.model, reference.halfwords(words))
+    addrs = []
+    for number, term in enumerate(range(terms - 1, -1, -1)):
+        cls = number % 4
+        new = reference.Term(offset=63, enable=False, and_next=True)
+        # Every EOF of the segment starts with 0x95, so that the bench finds each SOF by its
+        # first half-word alone.
+        frame = reference.frame_words(cls, *random_ids(rng), [rng.getrandbits(32) for _ in range(SWEEP_PAYLOAD)],
+                                      sof=rng.choice(reference.SOF_CODES[cls]), eof=rng.choice(eofs),
+                                      header=header_words(rng), r_ctl=rng.getrandbits(8),
+                                      cs_ctl=rng.getrandbits(8))
+        frame += [IDLE_WORD] * SWEEP_GAP
+        addr = reference.counter_address(0, cls << 1, term)
+        outcomes = {}
+        for field in ("old", "offset", "enable", "and_next"):
+            model = copy.deepcopy(case.model)
+            if field != "old":
+                setattr(model.terms[term], field, getattr(new, field))
+            reference.run_halfwords(model, reference.halfwords(frame))
+            outcomes[field] = model.read(addr)[1]
+            if field == "old":
+                counted = model
+        fields = ("offset", "enable", "and_next") if term < terms - 1 else ("offset", "enable")
+        if any(outcomes[field] == outcomes["old"] for field in fields):
+            raise ValueError(f"{case.name}: the frame of term {term} counts alike with a field of its new value")
+        case.model = counted
+        case.model.set_term(term, new)
+        case.config.append((block, *new.writes(term)[0]))
+        addrs.append(addr)
+        words += frame
+    case.segment(words, counted=False)
+    case.check(check, sorted(addrs))
 
 
 def release_terms(package="rtl/fcm_pkg.sv"):

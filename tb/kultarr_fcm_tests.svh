@@ -459,6 +459,10 @@ task automatic test_spi();
 
   // TERM_CONTROL written while a frame is open, on the chip just reset
   term_control_writes();
+
+  // TERM_CONTROL of every term written inside a frame, on a chip reset again
+  bring_up();
+  term_control_sweep(8, 10, 11, 13, 20);
 endtask
 
 // SCAN SHIFT
@@ -1108,11 +1112,17 @@ task automatic test_errored();
 endtask
 
 // TERM CONTROL WRITE
-// Half-word offset of the first SOF in a segment, from its first half-word.
-function automatic int sof_offset(int number);
+// Half-word offset of an SOF in a segment, from its first half-word, counting SOFs from 0.
+// An EOF that starts with 0xB5 would be counted too.
+function automatic int sof_offset(int number, int occurrence = 0);
+  int seen;
+  seen = 0;
   for (int i = segment_first[number]; i <= segment_last[number]; i++)
-    if (stream_mem[i][17:0] == {2'b10, 16'hBCB5})
-      return i - segment_first[number];
+    if (stream_mem[i][17:0] == {2'b10, 16'hBCB5}) begin
+      if (seen == occurrence)
+        return i - segment_first[number];
+      seen++;
+    end
   return -1;
 endfunction
 
@@ -1222,6 +1232,59 @@ task automatic term_control_writes();
   // AND-with-next set and cleared, with term 12 and term 14 never hit
   frame_with_write(6, 8, 9, 24);
   frame_with_write(7, 9, 11, 24);
+endtask
+
+// Every term is set by one configuration block to a value that counts each frame, and then
+// rewritten by the next block inside frame n of the segment, in the order of its writes, to a
+// value that counts nothing. The writes land on the given content word, before the term's
+// compare, and run back to back. The check holds the counts with the values in force at each
+// SOF, and a term whose offset, enable or AND-with-next bit follows the write loses its frame.
+task automatic term_control_sweep(input int number, input int setup, input int block, input int check,
+                                  input int content_word);
+  logic [15:0] addrs [$];
+  logic [31:0] values [$];
+  real start;
+  real target;
+  real lead;
+  int first_eof;
+  apply_config(setup);
+  for (int i = 0; i < TABLE_WORDS && config_mem[i][55:48] != 8'hFF; i++)
+    if (config_mem[i][55:48] == block) begin
+      addrs.push_back(config_mem[i][47:32]);
+      values.push_back(config_mem[i][31:0]);
+    end
+  if (addrs.size() != TERMS)
+    fail($sformatf("configuration block %0d holds %0d writes, expected %0d", block, addrs.size(), TERMS));
+
+  first_eof = eof_count;
+  fork
+    play_wait(number);
+    begin
+      wait (playing);
+      start = $realtime;
+      foreach (addrs[n]) begin
+        if (sof_offset(number, n) < 0) begin
+          fail($sformatf("segment %0d has no SOF %0d", number, n));
+          break;
+        end
+        target = start + (sof_offset(number, n) + 2 * content_word + 3) * RX_PERIOD;
+        lead = target - (CS_LEAD + 55.0 * 2.0 * SCLK_HALF) - $realtime;
+        if (lead < 0.0) begin
+          fail($sformatf("the write to %04h starts %0.3f ns late for SOF %0d", addrs[n], -lead, n));
+          break;
+        end
+        #(lead);
+        spi_write(addrs[n], values[n]);
+        if (eof_count != first_eof + n || last_commit_time - target > RX_PERIOD ||
+            target - last_commit_time > RX_PERIOD)
+          fail($sformatf("the write to %04h ended at %0.3f ns, not with content word %0d of frame %0d at %0.3f ns",
+                         addrs[n], last_commit_time, content_word, n, target));
+      end
+    end
+  join
+  expect_reg(ADDR_LAST_WRITE, STATUS_OK, {24'h0, STATUS_OK});
+  core_cycles(100);
+  run_check(check);
 endtask
 
 // CORE CLOCK STOPPED
