@@ -12,7 +12,8 @@ power-report:
 	$(POWER_SCRIPT) $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --out $(POWER_REPORT)
 
 # A copy of the sign-off folder whose instances.tsv ends in a row cut short, once as a row that
-# lacks its last field and once as a file cut inside a row.
+# lacks its last field and once as a file cut five bytes into its 1001st row. A cut at a fixed
+# byte count fell on a line end in run l35 and tested nothing.
 POWER_BAD := $(dir $(POWER_REPORT))power_report_bad
 
 power-report-bad:
@@ -27,6 +28,7 @@ power-report-bad:
 	cat tests/cases/power_report/cut_row.tsv >> $(POWER_BAD)/row/power/instances.tsv
 	! $(POWER_SCRIPT) $(POWER_BAD)/row --netlist $(POWER_NETLIST) > $(POWER_BAD)/row.log 2>&1
 	grep 'FAIL  .*instances.tsv line [0-9]* not understood' $(POWER_BAD)/row.log
-	head -c 5000000 $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_BAD)/cut/power/instances.tsv
+	head -c $$(( $$(head -n 1000 $(POWER_SIGNOFF)/power/instances.tsv | wc -c) + 5 )) $(POWER_SIGNOFF)/power/instances.tsv \
+	  > $(POWER_BAD)/cut/power/instances.tsv
 	! $(POWER_SCRIPT) $(POWER_BAD)/cut --netlist $(POWER_NETLIST) > $(POWER_BAD)/cut.log 2>&1
 	grep -E 'FAIL  .*instances.tsv (does not end with a newline|line [0-9]* not understood)' $(POWER_BAD)/cut.log

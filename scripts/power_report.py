@@ -36,6 +36,7 @@ UNIT_OF_CHILD = {
     "u_spi_slave": "SPI",
     "u_spi_bridge": "SPI",
     "u_spi_reset_sync": "SPI",
+    "u_running_sync": "SPI",
     "u_core_reset_sync": "other",
 }
 CLOCK_TREE = "clock tree buffers and gates"
@@ -48,7 +49,7 @@ UNITS = ["matcher", "counter engine", "flow table", "parser", "FIFO and aligner"
          CLOCK_TREE, MACROS, PADS, SPARES, PHYSICAL, OTHER]
 
 # Cells that the flow's repair and ECO steps add carry no hierarchy in their names.
-UNNAMED = re.compile(r"_\d+_|(place|hold|fanout|rebuffer|max_cap|load_slew|wire|split|clone)\d+|eco_drive_\w+")
+UNNAMED = re.compile(r"_\d+_|(place|hold|fanout|rebuffer|max_cap|load_slew|wire|split|clone)\d+|eco_(drive|pin)_\w+")
 SPARE = re.compile(r"spare_\d+_\w+")
 PHYSICAL_CELL = re.compile(r"sg13g2_(fill|decap)_\d+|sg13g2_antennanp")
 PAD_CELL = re.compile(r"sg13g2_(IOPad\w+|Corner|Filler\d+)|bondpad_\w+")
