@@ -41,3 +41,5 @@ l30,fbaa8e8,9_cts,0.057,0.000,0.016,,,,clock tree stage from l20's placed databa
 l31,a52ac42,9_cts,,,,,,,pathfinder of the revision 3 flow on the unmended RTL; stopped by hand in the clock tree stage once the mended RTL was laid out in l32
 l32,0a359d2,final,0.756,0.000,0.089,0,0,828246,mended RTL with the frame copies behind one clock gate; first ECO round stopped with ODB-0370 (repair_timing cloning onto a held scan input) and ran again at 7436f1e; sign-off at 7436f1e failed crossings (wr_pointer_q[2] unlisted) clocks (272.98 ps at term 18 typ) goals (die 1913 x 3098 um) and record; core skew 0.621 ns on the extraction
 l33,b578f8a,9_cts,0.129,0.000,0.068,,,,one frame-copy clock gate per term (not committed); core 2.474 to 3.192 ns on placement estimates; stopped
+l34,c052a54,final,0.728,0.000,0.086,0,0,825842,frame copies on the ungated clock with the frozen outline and placement density 0.65 (6cb95c0) and the spare trim of 7434c73; sign-off at 7434c73 29 passed and failed record only (no --record); clock report: core skew 0.371 ns and rxclk 0.339 ns without spares but spare_4_flop the latest rxclk sink (2.691 ns) and spare_66_flop level with the latest core sink
+l35,caf2e81,final,0.620,0.000,0.088,0,0,825786,release run from a clean clone: stages to detailed routing from 7434c73 and ECO rounds from 0587b14 (stopped twice in the ECO rounds and restarted there); SIGNOFF PASS with 29 passed and every own check passed (power-report and power-report-bad after the scripts of 03a8556); core skew 0.375 ns and rxclk 0.340 ns; power 69.64 mW
