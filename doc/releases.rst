@@ -24,14 +24,15 @@ release  revision  commit       run          date                               
 1.1      1         f6d60c0      l16          2026-12-25, 09:36 to 13:51 (4 h 15 min)    ``make signoff SIGNOFF_ARGS=--record``
 1.2      2         28d0184      l19          2026-12-25 21:37 to 2026-12-26 00:35       ``make signoff SIGNOFF_ARGS=--record``
                                              (2 h 58 min)
-1.3      3         not yet run  not yet run  not yet run                                ``make signoff SIGNOFF_ARGS=--record``
-                                                                                        (planned)
+1.3      3         caf2e81      l35          2026-12-26 15:19 to 17:56 (2 h 37 min,     ``make signoff SIGNOFF_ARGS=--record``
+                                             ECO rounds restarted at 16:10, 16:46)
 =======  ========  ===========  ===========  =========================================  ======================================
 
 Each run's verdict lines are in ``runs/signoff_l14.txt``,
-``runs/signoff_l16.txt`` and ``runs/signoff_l19.txt``, and its record in
-``runs/release_1.0.rst``, ``runs/release_1.1.rst`` and
-``runs/release_1.2.rst``. ``runs/runs.csv`` has a row for each.
+``runs/signoff_l16.txt``, ``runs/signoff_l19.txt`` and
+``runs/signoff_l35.txt``, and its record in ``runs/release_1.0.rst``,
+``runs/release_1.1.rst``, ``runs/release_1.2.rst`` and
+``runs/revision_3_mends.rst``. ``runs/runs.csv`` has a row for each.
 
 Main figures
 ------------
@@ -41,19 +42,19 @@ Skews come from ``make clock-report`` on the sign-off extraction. Slow
 corner 1.08 V 125 C, fast corner 1.32 V -40 C.
 
 =====================================  ===============  ===============  ==================  ============
-figure                                 1.0, l14         1.1, l16         1.2, l19            1.3
+figure                                 1.0, l14         1.1, l16         1.2, l19            1.3, l35
 =====================================  ===============  ===============  ==================  ============
-sign-off verdict                       PASS, 30 passed  PASS, 29 passed  PASS, 30 passed     not yet run
-setup WNS, every mode and corner       +0.267 ns        +0.892 ns        +0.892 ns           not yet run
-hold WNS, every mode and corner        +0.073 ns        +0.078 ns        +0.087 ns           not yet run
-power, workload traffic window         63.3 mW          64.77 mW         64.93 mW            not yet run
-static IR drop, VDD / VSS              0.25% / 0.21%    0.27% / 0.20%    0.270% / 0.205%     not yet run
-line / branch coverage                 99.4% / 99.3%    99.4% / 99.3%    99.438% / 99.317%   not yet run
-mutants caught, all / control          28/30, 18/20     28/30, 18/20     28/30, 18/20        not yet run
-synthesized cells                      39,809           39,809           39,852              not yet run
-cell area, no fill, decap or tap       763,276 um2      784,784 um2      784,784 um2         not yet run
-rxclk / core skew, slow                0.314 / 0.508    0.453 / 0.536    0.453 / 0.536 ns    not yet run
-                                       ns               ns
+sign-off verdict                       PASS, 30 passed  PASS, 29 passed  PASS, 30 passed     PASS, 29 passed
+setup WNS, every mode and corner       +0.267 ns        +0.892 ns        +0.892 ns           +0.620 ns
+hold WNS, every mode and corner        +0.073 ns        +0.078 ns        +0.087 ns           +0.088 ns
+power, workload traffic window         63.3 mW          64.77 mW         64.93 mW            69.64 mW
+static IR drop, VDD / VSS              0.25% / 0.21%    0.27% / 0.20%    0.270% / 0.205%     0.303%, worse rail
+line / branch coverage                 99.4% / 99.3%    99.4% / 99.3%    99.438% / 99.317%   99.451% / 99.329%
+mutants caught, all / control          28/30, 18/20     28/30, 18/20     28/30, 18/20        28/30, 19/20
+synthesized cells                      39,809           39,809           39,852              41,535
+cell area, no fill, decap or tap       763,276 um2      784,784 um2      784,784 um2         825,786 um2
+rxclk / core skew, slow                0.314 / 0.508    0.453 / 0.536    0.453 / 0.536 ns    0.340 / 0.375
+                                       ns               ns                                   ns
 =====================================  ===============  ===============  ==================  ============
 
 The l19 column is revision 2 (``kultarr_fcm_eco1``). Run l19 also rebuilt
@@ -82,7 +83,7 @@ release  rebuild and sign off at           command                     rows in `
                                                                        ad48495)
 1.2      bce1cb4                           ``make signoff``            ``kultarr_fcm`` and ``kultarr_fcm_eco1``
                                                                        of run l19
-1.3      not yet run                       ``make signoff``            not yet run
+1.3      6150638                           ``make signoff``            ``kultarr_fcm`` of run l35
 =======  ================================  ==========================  ==========================================
 
 Commits 61442a6 and bce1cb4 differ from f6d60c0 and 28d0184 in documents
@@ -110,6 +111,8 @@ ad48495  20                 0
 61442a6  20                 0
 28d0184  20                 0
 bce1cb4  20                 20
+caf2e81  20                 20
+6150638  20                 20
 =======  =================  ======================
 
 Release 1.0 has 19 rows, without the ``multicycles`` figure that later
@@ -223,28 +226,34 @@ Release 1.3
 Revision 3 is a new build of every layer. It takes the revision 2 function
 into ``rtl/``, ``model/``, ``tb/`` and ``tests/cases``, reads ID
 0x46434D03, and removes ``eco/`` and the ``kultarr_fcm_eco1``
-configuration. In the base layers it places each clock root from its pad's
-own core-side pin, keeps the spare flops out of the tree build and hangs
-each on an ungated leaf of its own clock, places spare groups wherever
-logic sits (the macro channels included), and puts every functional flop
-in a scan chain.
+configuration. Its RTL also mends three faults of the first revision 3 RTL:
+the frame CRC is taken in FC-FS bit order, each frame is matched with the
+TERM_CONTROL fields in force at its SOF, and the SPI port refuses commands
+while the core is held in reset. In the base layers it places each clock
+root from its pad's own core-side pin, keeps the spare flops out of the
+tree build and hangs each on an ungated leaf of its own clock, places spare
+groups wherever logic sits (the macro channels included), and puts every
+functional flop in a scan chain. The outline stays at 1904 x 3080 um.
 
 ============================================  ==================================
-release commit                                not yet run
-release run, date                             not yet run
+release commit                                caf2e81
+release run, date                             l35, 2026-12-26 15:19 to 17:56
 command                                       ``make signoff SIGNOFF_ARGS=--record``
-                                              in a clean clone of the release
-                                              commit
-commit holding the run's own rows             not yet run
+                                              in a clean clone of 7434c73,
+                                              brought to 0587b14 and caf2e81
+                                              as below
+commit holding the run's own rows             6150638
 rebuild and sign off there                    ``make signoff``
-row count (``kultarr_fcm``) at that commit    not yet run
+row count (``kultarr_fcm``) at that commit    20
 ============================================  ==================================
 
-Release 1.3 is named by the commit that holds its own run's rows. Its
-figures go in the last column of the table under Main figures.
-
-Four release attempts from clean clones (l21 to l24) were stopped in
-synthesis or in the clock tree stage, while development run l20 showed two
-sign-off misses and a spare flop at an end of the rxclk tree. The changes
-that followed and the runs that checked them are in
-``runs/revision_3_development.rst``.
+Run l35 was started in a clean clone of 7434c73 with an empty build folder
+and HOME. Its stages up to detailed routing are those of 7434c73. The ECO
+rounds were stopped twice and run again in the same clone, at 6116152 and
+then at 0587b14, when the spare flops were found at the ends of their
+trees on the extraction (``runs/revision_3_mends.rst``). Before the sign-off
+command started, the clone was brought to caf2e81, which adds a bench test
+and changes no flow file, so the command and the own checks ran the bench
+of caf2e81. The earlier revision 3 runs and the changes that followed them
+are in ``runs/revision_3_development.rst`` and
+``runs/revision_3_mends.rst``.

@@ -768,7 +768,13 @@ middle registers take no spare, so that the lanes stay alike. A spare flop
 with no fitting leaf within 300 um gets a leaf of its own, a line of
 buffers from the nearest trunk net of its clock, where one more load moves
 every register below alike. The clock tree stage fails if a spare flop is
-the earliest or the latest sink of its clock at the slow corner.
+the earliest or the latest sink of its clock at the slow corner on the
+placement estimates. Each ECO round judges the spares again on the
+extraction: one within 20 ps of the latest sink loses small buffers of its
+own line, or moves to a nearby leaf 50 ps inside the spread, or else to its
+leaf buffer's input net, and one within 20 ps of the earliest sink gets a
+small buffer in front of it. The project's clock report fails if a spare
+flop is an end of its tree on the sign-off extraction.
 
 Every spare cell is placed FIRM, so detailed placement never moves it. The
 gates and tie cells are dont_touch from placement on. Spare cells are named
@@ -948,7 +954,8 @@ memories, clocks, modes or limits. In the base layers it fixes what release
 1.1 and the revision 2 ECO showed. Every clock root that is placed from a pad
 takes its height from that pad instance's own core-side pin, and the spare
 flops and groups follow the rules of the section Spare cells. The RTL freeze
-for revision 3 is commit 0a359d2, which mends those faults.
+for revision 3 is commit c052a54, which mends those faults and keeps the
+matcher's copies of the control fields on the ungated core clock.
 
 Release 1.1 and revision 2 are built from the commits that the release notes
 name for them (61442a6 and bce1cb4, which hold their own sign-off records). Revision 2 was a metal-only ECO on the 1.1 masks that

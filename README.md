@@ -13,65 +13,60 @@ the flow table, and a mode-0 SPI port carries configuration and readout. The
 chip is hardened flat as one level, `kultarr_fcm`, pad ring included.
 
 This is revision 3 (release 1.3, ID 0x46434D03), a full-mask revision that
-takes the revision 2 function into the RTL and fixes the clock roots, the
-spare flops and the spare grid in the base layers. Releases 1.0 to 1.2, the
-commits that rebuild them and their figures are in `doc/releases.rst`.
+takes the revision 2 function into the RTL, mends three faults of the first
+revision 3 RTL (frame CRC bit order, TERM_CONTROL writes during a frame, and
+SPI commands while the core is held in reset), and fixes the clock roots,
+the spare flops and the spare grid in the base layers. Every release,
+the commit that rebuilds it and its figures are in `doc/releases.rst`.
 
 ![Kultarr-FCM placement by unit](doc/kultarr_fcm.png)
 
-The picture is drawn by `make picture` from the final database of
-development run l20, with the grid and wires left out: pads grey, SRAM
-macros blue, registers coloured by unit, spare cells pink and clock buffers
-amber. Run l20 is not the release layout (see below).
+The picture is drawn by `make picture` from the final database of release
+run l35, with the grid and wires left out: pads grey, SRAM macros blue,
+registers coloured by unit, spare cells pink and clock buffers amber.
 
-**Status: not signed off.** The revision 3 RTL, flow and own checks are in
-place, and development run l20 took them to a routed layout. Its sign-off
-passed 27 checks and failed three: `clocks` (the clock pin of one spare
-flop slewed 171.36 ps at the typical corner, against 150), `electrical` (one
-SRAM address pin slewed 0.3872 ns at the fast corner, against 0.38) and
-`record` (a development run without `--record` against the 1.1 rows). The
-clock report found a spare flop to be the latest rxclk sink. The clock tree
-stage and the ECO rounds were changed for the first two, and the new clock
-tree stage was run again from l20's placed database (runs l25 to l30, in
-`runs/revision_3_development.rst`); no routed layout of it exists yet. The release run of 1.3 has not
-been made, so there is no power baseline and no record rows yet. The last
-signed-off release is 1.2 (commit 28d0184, run l19).
+**Status: signed off.** Release run l35 (`make signoff
+SIGNOFF_ARGS=--record` in a clean clone, sign-off at commit caf2e81) ended
+in `SIGNOFF PASS kultarr_fcm: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record`, and every own check passed, the power report and
+its bad case after the script fix of 03a8556 (`runs/signoff_l35.txt`). The
+run's ECO rounds were run again twice in the same clone after fixes, as
+`runs/revision_3_mends.rst` records; no flow file changed after 0587b14.
 
 ## Targets and measured results
 
 Slow corner 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C, 5% OCV.
 Timing is on the sign-off command's extraction, and the lane and clock
 figures come from the project's scripts on the same layout and parasitics.
+Every figure is from release run l35 unless the row names another.
 
-The figures are from development run l20 (stages of commit 1e2b1ba),
-whose clock tree stage has since changed; a dash marks a check that l20 did
-not run.
-
-| target | limit | l20 | source |
+| target | limit | l35 | source |
 |---|---|---|---|
-| logic cells | 32 to 64 terms nearest 30,000; ceiling 60,000 | 31,015 (39,846 synthesized) | sign-off `size` |
-| count latency, back-to-back minimum frames | at most 38 core cycles | 28 (46 terms); 37 at 64 terms | sign-off bench; `make bench-terms64`, run by hand on the revision 3 RTL |
+| logic cells | 32 to 64 terms nearest 30,000; ceiling 60,000 | 32,244 (41,535 synthesized) | sign-off `size` |
+| count latency, back-to-back minimum frames | at most 38 core cycles | 28 (46 terms); 37 at 64 terms | sign-off bench; `make bench-terms64` |
 | pass-through latency | constant, at most 4 rxclk cycles | 2.5 cycles (47.06 ns) in every run | sign-off bench |
-| die area (goal) | at most 5,864,320 um2 | 5,864,320 um2 | sign-off goals |
-| utilization (cells + macros over core) | 52% | 53.80% with spares, 53.37% without, at placement | floorplan check |
-| setup and hold, every mode and corner | WNS >= 0 | +0.568 / +0.094 ns | sign-off `slack` |
-| rxclk insertion and skew, slow | 3.5 ns; 0.5 ns | 2.608 ns; 0.432 ns (0.403 without spares) | clock report by hand |
-| core insertion and skew, slow | 3.5 ns; 0.6 ns | 2.853 ns; 0.560 ns | clock report by hand |
-| clock slew | 150 ps at the typical corner | **171.36 ps** on `spare_46_flop` | sign-off `clocks` |
-| spare flops on the trees | ungated leaf; no spare the earliest or latest sink at slow | 85 of 85 ungated; **`spare_0_flop` the latest rxclk sink** | clock report by hand |
-| spare coverage | core: two core groups within 300 um; rxclk, sclk: a flop of the clock within 300 um | worst 269.0, 229.1 and 264.2 um | floorplan check |
-| receive capture spread, 18 lanes, both edges | 0.5 ns | 0.130 ns slow, 0.028 ns fast | lane skew by hand |
-| transmit window; spread at the pins | 3.0 ns before, 1.5 ns after txclk; 0.8 ns | 9.039 / 8.102 ns; 0.305 ns (slow) | lane skew by hand |
-| slew and capacitance | Liberty limits | **0.3872 ns** at `u_flow_frames` B_ADDR[1], fast (0.38) | sign-off `electrical` |
-| antennas | none; no gate over 200 in the stricter reading | none; largest 190.0 | sign-off `antenna`; `make antenna-strict` |
-| static IR drop per rail, pads as sources | 2% | 0.292% | sign-off `ir` |
+| die area (goal) | at most 5,864,320 um2 | 5,864,320 um2 (1904 x 3080 um) | sign-off goals |
+| utilization (cells + macros over core) | 52% | 53.1% at the floorplan; 54.83% with spares, 54.43% without, placed (CI on caf2e81) | floorplan stage; floorplan check |
+| setup and hold, every mode and corner | WNS >= 0 | +0.620 / +0.088 ns | sign-off `slack` |
+| rxclk insertion and skew, slow | 3.5 ns; 0.5 ns | 2.609 ns; 0.340 ns | `make clock-report` |
+| core insertion and skew, slow | 3.5 ns; 0.6 ns | 2.840 ns; 0.375 ns | `make clock-report` |
+| clock slew | 150 ps at the typical corner | 111.51 ps | sign-off `clocks` |
+| spare flops on the trees | ungated leaf; no spare the earliest or latest sink at slow | 79 of 79 ungated; none at an end | `make clock-report` |
+| spare coverage | core: two core groups within 300 um; rxclk, sclk: a flop of the clock within 300 um | worst 268.3, 236.6 and 192.2 um (CI on caf2e81) | floorplan check |
+| receive capture spread, 18 lanes, both edges | 0.5 ns | 0.117 ns slow, 0.024 ns fast | `make lane-skew` |
+| transmit window; spread at the pins | 3.0 ns before, 1.5 ns after txclk; 0.8 ns | 8.905 / 8.250 ns; 0.300 ns (slow) | `make lane-skew` |
+| slew and capacitance | Liberty limits | met | sign-off `electrical` |
+| antennas | none; no gate over 200 in the stricter reading | none; largest 186.2 | sign-off `antenna`; `make antenna-strict` |
+| static IR drop per rail, pads as sources | 2% | 0.303% | sign-off `ir` |
 | DRC with density rules; LVS | clean | clean | sign-off `drc`, `lvs` |
-| power, workload traffic window | recorded | 65.73 mW (preview, `runs/power_report_l20.txt`) | sign-off `power`; `make power-report` |
-| scan | 4 chains, one clock each; every functional flop on a chain; core chains balanced | 6,032 of 6,032 on a chain; 2,728 and 2,728 core, 418 rxclk, 158 sclk | floorplan check; `make scan-shift` not run |
+| power, workload traffic window | recorded | 69.64 mW at the typical corner (`runs/power_report_l35.txt`) | sign-off `power`; `make power-report` |
+| scan | 4 chains, one clock each; every functional flop on a chain; core chains balanced | 6,402 of 6,402 on a chain; 2,912 and 2,912 core, 418 rxclk, 160 sclk | floorplan check; `make scan-shift` |
 | gate-level simulation | every run from three random starts and all ones | 24 of 24 | sign-off `gatesim` |
-| line and branch coverage | 90% each | 99.438% / 99.317% | sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants`; `make equivalence` |
-| timing on the kit's 0.1.4 Liberty; with metal fill; hand-off views; four-state reset; signal layers | as in release 1.1 | - | not run in l20 |
+| line and branch coverage | 90% each | 99.451% / 99.329% | sign-off `coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | sign-off `mutants`; `make equivalence` |
+| timing on the kit's 0.1.4 Liberty | WNS >= 0 | +0.472 / +0.066 ns | `make view-check-kit` |
+| timing with metal fill | WNS >= 0 | +0.272 / +0.097 ns | `make fill-timing` |
+| hand-off views; four-state reset; signal layers above Metal5 | as in release 1.1 | pass; pass; 0 of 45,050 nets | `make views`, `make view-check`; `make xcheck`; `make top-layer` |
 
 ## Building and testing
 
@@ -85,9 +80,7 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the floorplan, scan and spare coverage check on
 the placed design, early sign-off of the constraints on that database, and
 the floorplan check on two bad inputs, which must fail. Its last line counts
-the steps that passed and failed. On a clean clone of 83cfdcd with an empty environment and HOME it
-passed 4 of 4 steps in 19 min 37 s. The commits after it change the clock
-tree stage, the ECO rounds and documents, which CI does not reach.
+the steps that passed and failed. On a clean clone of caf2e81 with an empty HOME it passed 4 of 4 steps in 10 min 59 s. The commits after it change the power report scripts and documents.
 
 A release is built and signed off by
 
@@ -102,7 +95,7 @@ the command's `record` check compares the run with `runs/signoff.csv`.
 | target | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, macros, scan, grid, placement, stitching and spare cells to `build/flow/8_place.odb` |
-| `make final` | clock trees (with the spare leaves and their slew check), routing, two ECO rounds, fill and GDS to `build/flow/final.gds` |
+| `make final` | clock trees (with the spare leaves and their slew check), routing, two ECO rounds (which also move spare flops inside their trees' spreads on the extraction), fill and GDS to `build/flow/final.gds` |
 | `make views`, `make view-check` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode in `build/views/`, and their check |
 | `make check-own` | four-state simulation, scan shift, lane skew, clock report, layers above Metal5 |
 | `make passthrough-sdf`, `make bench`, `make bench-terms64` | the pass-through bench with SDF delays; the bench with `runt_carry`; the workload, runt and errored runs at 64 terms |
@@ -134,45 +127,52 @@ where they are missing and stops with a list of any other missing tool.
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 944d209, which takes the revision 3 function in.
-From here an RTL change needs a reason from a report, a review or a failing
-test.
+The RTL is frozen at commit c052a54, which mends the three faults of the
+first revision 3 RTL (0a359d2) and puts the frame copies on the ungated
+clock. From here an RTL change needs a reason from a report, a review or a
+failing test. The revision 2 ECO scripts and patches (`eco/`) and its
+configuration `kultarr_fcm_eco1` are not needed by this layout; they run at
+commit bce1cb4, which `doc/releases.rst` names for release 1.2.
 
-Closed in revision 3 and checked so far:
+Closed in revision 3:
 
-- the revision 2 flow-table rule in the RTL, model, bench and cases, with
-  the errored run in the bench and at 64 terms; bench, coverage and mutants
-  as above, the three mutant equivalence proofs and the term write proof
-  rerun on this RTL
-- `eco/` and the `kultarr_fcm_eco1` configuration removed; revisions 1 and 2
-  are rebuilt from the commits that `doc/releases.rst` names
-- the rxclk root placed from its pad instance's own core-side pin (y 1544.1
-  um against the pad pin's 1540.0 um in l20, 2447.6 um in l16)
-- spare groups placed by register coverage, 85 groups, with the floorplan
-  check measuring the coverage and failing on a bad input in CI
-- spare flops held out of the tree build and tap balance and hung on
-  ungated leaves, with the clock report failing on a gated one (seen to
-  fail on its bad input)
-- every functional flop on a scan chain, the two new ones included
+- the revision 2 flow-table rule in the RTL, model, bench and cases
+- the frame CRC in FC-FS bit order, each frame matched with the
+  TERM_CONTROL fields in force at its SOF, and SPI commands refused while
+  the core is held in reset; the bench tests for the three (in the frames,
+  spi and resets runs) failed on the RTL before the mend and pass on it
+- the seven gaps of the interface and integration notes
+- the outline held at 1904 x 3080 um, and the matcher kept below the
+  counter macros by the placement density
+- the rxclk root placed from its pad instance's own core-side pin
+- spare groups placed by register coverage, with the floorplan check
+  measuring the coverage and failing on a bad input in CI
+- spare flops held out of the tree build and tap balance, hung on ungated
+  leaves, trimmed at the end of the tree stage and moved inside their trees'
+  spreads on the extraction in each ECO round; the clock report fails on a
+  gated leaf (seen to fail on its bad input) and on a spare at an end of
+  its tree at the slow corner
+- every functional flop on a scan chain
 - the power report (`make power-report`), seen to fail on a cut input
 
 Open:
 
-- The release run of 1.3, its power baseline and its record rows.
-- The clock tree stage and ECO fixes after l20 have not been routed or
-  signed off. Run l30 is the last run of the clock tree stage
-  (`runs/revision_3_development.rst`). Whether a spare flop on a line of
-  its own stays inside its tree's spread on the extraction is still open.
-- Neither tree reached the l14 skews in l20: rxclk 0.403 ns without spares
-  (0.314 in l14) and core 0.560 ns (0.508). The core figure is set by the
-  SRAM clock pins, which the tree stage keeps 0.42 ns ahead of the latest
-  register on purpose.
+- The clock tree stage judges the spare flops on placement estimates, and
+  the ECO rounds correct them on the extraction. Two rounds are all there
+  is: a spare that a round moves is judged again only by the next round and
+  the clock report.
+- The release run's ECO rounds were run again twice in its build folder
+  after fixes, and its power report ran by hand after a script fix. No
+  single pass from one commit has built this layout; a rebuild at the
+  current head would, since no flow file changed after 0587b14.
+- The command draws its mutants at random. The three matcher survivors of
+  run l34 are caught by the bench test of caf2e81 when applied by hand,
+  but l35's draw did not include them.
 - The clock gates' enable duty in the workload's traffic window is 0% for
-  all 46 term gates in l20, since no term is written in that window, so the
+  all 46 term gates in l35, since no term is written in that window, so the
   workload exercises no gated clock.
 - The flow's repair stages time only the slow and fast corners. The typical
-  corner's clock slew is judged by the sign-off command, and the spare
-  leaves by `flow/spare_leaves.tcl` on placement estimates.
+  corner's clock slew is judged by the sign-off command.
 - The decap placement ranks tiles by OpenROAD's static drop with its default
   bump array, not with the pads as sources. The sign-off IR check judges the
   drop.
@@ -180,8 +180,8 @@ Open:
   added capacitance but not a strict bound for hold. Lane skew with fill was
   not measured.
 - `runt_carry` presets the runt counters from a bench top of its own, so the
-  sign-off mutant check still counts that runt counter bit as a survivor.
-  The equivalence proofs start from all zeros.
+  sign-off mutant check may count that runt counter bit as a survivor. The
+  equivalence proofs start from all zeros.
 - The pass-through run with SDF delays uses Icarus Verilog, without timing
   checks, conditional delays or delays inside the SRAM models.
 - The RTL writes address 0 of every macro on each core edge while rst_n is
@@ -191,6 +191,7 @@ Open:
 - The Liberty views are timing models written by the timer and were not
   compared with flat timing of the chip at the ports.
 
+## Layout of the repository
 ## Layout of the repository
 
 | folder | content |
