@@ -80,7 +80,8 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the floorplan, scan and spare coverage check on
 the placed design, early sign-off of the constraints on that database, and
 the floorplan check on two bad inputs, which must fail. Its last line counts
-the steps that passed and failed. On a clean clone of caf2e81 with an empty HOME it passed 4 of 4 steps in 10 min 59 s. The commits after it change the power report scripts and documents.
+the steps that passed and failed. On a clean clone of 8e03998 with an empty HOME it passed 4 of 4 steps in
+10 min 53 s. The commit after it changes only this paragraph.
 
 A release is built and signed off by
 
