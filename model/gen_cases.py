@@ -439,6 +439,21 @@ def flows(terms, revision):
              reference.ADDR_FLOWS + 4 * slot_p + 2, reference.ADDR_FLOWS + 4 * slot_p + 3,
              reference.ADDR_FLOWS + 4 * slot_p, reference.ADDR_FLOWS + 4 * slot_p + 1]
     case.check(1, order + case.flow_addrs(case.touched_flows()) + case.misc())
+
+    # Part C: the holding register after a chip reset and after a monitor reset, on a chip that
+    # the bench resets first, so that every term is disabled (segment 2, checks 2 and 3). Entry 0
+    # is the entry that the holding register resets to, so its words are read before its tag.
+    # After the monitor reset the entry held last is read again, frame count first.
+    case.model.chip_reset()
+    flow_z = colliding(0, [])
+    words = []
+    for cls, payload in ((1, 2), (3, 0), (1, 5)):
+        words += make_frame(rng, cls, *flow_z, payload_words=payload)
+    case.segment(words)
+    tag, source, frame_count, word_count = case.flow_addrs([0])
+    case.check(2, [source, frame_count, word_count, tag] + case.misc())
+    case.model.monitor_reset()
+    case.check(3, [frame_count, source, word_count, tag] + case.misc())
     return case
 
 

@@ -165,6 +165,21 @@ task automatic test_flows();
 
   core_cycles(100);
   run_check(1);
+
+  // After a chip reset the holding register holds no entry, so the first reads of entry 0, its
+  // source, frame and word counts before its tag, take a copy of the entry. Every term is
+  // disabled, so each frame leaves only its flow update, whose count latency is 6 core cycles.
+  bring_up();
+  play_wait(2);
+  core_cycles(100);
+  run_check(2);
+  expect_reg(ADDR_MAX_LATENCY, STATUS_OK, 32'd6);
+
+  // A monitor reset clears the holding register, which holds entry 0 from the reads above.
+  monitor_reset();
+  wait_ready();
+  run_check(3);
+  expect_reg(ADDR_MAX_LATENCY, STATUS_OK, 32'h0);
 endtask
 
 // FORWARDING
