@@ -78,7 +78,7 @@ ci-place: $(BUILD)/7_spares.odb
 
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_LOGS := build/ci
-CI_STEPS := function flow early own-bad
+CI_STEPS := function bench-mutants flow early own-bad
 
 ci:
 	mkdir -p $(CI_LOGS)
@@ -95,6 +95,8 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+
+ci-bench-mutants: bench-mutants bench-mutants-bad
 
 ci-flow: ci-place
 

@@ -13,9 +13,10 @@ BENCH_MODELS = $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-BENCH_RTL = rtl/fcm_pkg.sv $(filter-out rtl/fcm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL_DIR ?= rtl
+BENCH_RTL = $(BENCH_RTL_DIR)/fcm_pkg.sv $(filter-out $(BENCH_RTL_DIR)/fcm_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
 
-.PHONY: model-test cases bench bench-terms64
+.PHONY: model-test cases bench bench-terms64 bench-mutants bench-mutants-bad
 
 # REFERENCE MODEL AND CASES
 model-test:
@@ -58,3 +59,17 @@ bench: $(BENCH_OUT)/obj/sim $(BENCH_OUT)/preset/sim
 
 bench-terms64:
 	scripts/bench_terms64.sh
+
+# MUTANTS THAT THE BENCH MUST CATCH
+# Each named mutant of tests/equivalence/mutate.sh is built into a bench of its own and must fail
+# the run named after it. The bad case runs a mutant under a run that never reads what it
+# changes, so the check must report it as not caught.
+BENCH_MUTANTS := holding_reset:flows holding_monitor_reset:flows flow_latency:flows
+BENCH_MUTANTS_BAD := holding_reset:workload
+
+bench-mutants:
+	tb/bench_mutants.sh $(BENCH_OUT)/mutants caught $(BENCH_MUTANTS)
+
+bench-mutants-bad:
+	tb/bench_mutants.sh $(BENCH_OUT)/mutants passes $(BENCH_MUTANTS_BAD)
+	! tb/bench_mutants.sh $(BENCH_OUT)/mutants caught $(BENCH_MUTANTS_BAD)

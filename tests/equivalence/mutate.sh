@@ -10,8 +10,8 @@ cp rtl/*.sv "$out"/
 
 # MUTATIONS
 # The survivors of the sign-off draw, each rewriting the logic that Yosys reads for its register
-# or pin, and the bad inputs of the proofs. Apostrophes are written \x27 so that the sed
-# scripts stay inside single quotes.
+# or pin, the bad inputs of the proofs, and the mutants of tb/bench_mutants.sh. Apostrophes are
+# written \x27 so that the sed scripts stay inside single quotes.
 case $mutant in
   opcode_toggle)
     # bit 1 of the opcode_q enable mux inverted, so the bit also flips on every edge that does not load it
@@ -50,6 +50,21 @@ case $mutant in
     sed -i -e 's/^\( *\)logic \[3:0\]\[31:0\] runt_count_q;/&\n\1logic [3:0][31:0] runt_count_seen;\n\1assign runt_count_seen = runt_count_q \& ~(128\x27(1) << 125);/' \
       -e 's/runt_count_q\[c\] <= runt_count_q\[c\] + 1\x27b1;/runt_count_q[c] <= runt_count_seen[c] + 1\x27b1;/' \
       -e 's/^\( *\)assign runt_count = runt_count_q;/\1assign runt_count = runt_count_seen;/' "$out/$file"
+    ;;
+  holding_reset)
+    # the holding register's valid bit set by rst_n, so that it claims entry 0 after a chip reset
+    file=fcm_flow_table.sv
+    sed -i '/^ *if (!rst_n) begin$/{n;s/holding_valid_q <= 1\x27b0;/holding_valid_q <= 1\x27b1;/}' "$out/$file"
+    ;;
+  holding_monitor_reset)
+    # the holding register's valid bit set by a monitor reset, so that it keeps its entry
+    file=fcm_flow_table.sv
+    sed -i '/^ *end else if (monitor_reset) begin$/{n;s/holding_valid_q <= 1\x27b0;/holding_valid_q <= 1\x27b1;/}' "$out/$file"
+    ;;
+  flow_latency)
+    # a flow update's count latency taken as the stamp difference minus 2 in place of plus 2
+    file=fcm_counter_engine.sv
+    sed -i 's/timer_q - flow_retire_stamp + 8\x27d2/timer_q - flow_retire_stamp - 8\x27d2/' "$out/$file"
     ;;
   *)
     echo "mutate.sh: unknown mutant $mutant" >&2
