@@ -64,7 +64,7 @@ bench-terms64:
 # Each named mutant of tests/equivalence/mutate.sh is built into a bench of its own and must fail
 # the run named after it. The bad case runs a mutant under a run that never reads what it
 # changes, so the check must report it as not caught.
-BENCH_MUTANTS := holding_reset:flows holding_monitor_reset:flows flow_latency:flows
+BENCH_MUTANTS := holding_reset:flows holding_monitor_reset:flows flow_latency:flows counter_latency:workload
 BENCH_MUTANTS_BAD := holding_reset:workload
 
 bench-mutants:

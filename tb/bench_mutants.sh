@@ -7,7 +7,7 @@
 # its mutant when it fails: a BENCH FAIL line, or no BENCH PASS line (a hang ends at the
 # watchdog or the time-out). The script exits 0 only when every run ends as the second argument
 # says. A mutant that cannot be written or built, or a run that leaves no log, is an error and
-# fails either way. The builds run side by side, three threads each.
+# fails either way. The builds run side by side, three threads each, one for each mutant named.
 set -uo pipefail
 
 out=$(realpath -m "$1")
@@ -28,13 +28,18 @@ one() {
   local mutant=$1 run=$2 folder=$out/$1
   local log=$folder/$run.1.log
   mkdir -p "$folder"
-  # each mutant is built once; a run of another test on it reuses the build
-  if [ ! -x "$folder/obj/sim" ]; then
-    tests/equivalence/mutate.sh "$mutant" "$folder/rtl" > "$folder/mutation.diff" 2>&1 || {
-      echo "error $mutant:$run: the mutation failed ($folder/mutation.diff)"; return; }
-    make --no-print-directory BENCH_OUT="$folder" BENCH_RTL_DIR="$folder/rtl" "$folder/obj/sim" \
-      > "$folder/make.log" 2>&1 || { echo "error $mutant:$run: the bench did not build ($folder/build.log)"; return; }
+  # The mutated copy replaces the last one only when its content differs, so that make rebuilds
+  # the bench when the RTL, the mutation or the bench has changed, and not otherwise.
+  tests/equivalence/mutate.sh "$mutant" "$folder/rtl.new" > "$folder/mutation.diff" 2>&1 || {
+    echo "error $mutant:$run: the mutation failed ($folder/mutation.diff)"; return; }
+  if diff -r -q "$folder/rtl.new" "$folder/rtl" > /dev/null 2>&1; then
+    rm -rf "$folder/rtl.new"
+  else
+    rm -rf "$folder/rtl"
+    mv "$folder/rtl.new" "$folder/rtl"
   fi
+  make --no-print-directory BENCH_OUT="$folder" BENCH_RTL_DIR="$folder/rtl" "$folder/obj/sim" \
+    > "$folder/make.log" 2>&1 || { echo "error $mutant:$run: the bench did not build ($folder/build.log)"; return; }
   timeout 300 "$folder/obj/sim" +test="$run" +seed=1 +period_ns=8.3333 > "$log" 2>&1
   if [ ! -s "$log" ] || ! grep -q '^BENCH NOTE: test ' "$log"; then
     echo "error $mutant:$run: the run left no log ($log)"

@@ -42,6 +42,9 @@ task automatic test_workload();
   core_cycles(100);
   run_check(0);
   check_latency(1'b1);
+  // Every term matches every frame, so the longest count latency is that of a frame with a
+  // matching rule in every rule pair, 5 plus the number of pairs, with an empty result queue.
+  expect_reg(ADDR_MAX_LATENCY, STATUS_OK, 32'(5 + (TERMS + 1) / 2));
 endtask
 
 // FRAMES

@@ -66,6 +66,11 @@ case $mutant in
     file=fcm_counter_engine.sv
     sed -i 's/timer_q - flow_retire_stamp + 8\x27d2/timer_q - flow_retire_stamp - 8\x27d2/' "$out/$file"
     ;;
+  counter_latency)
+    # a counter update's count latency taken as the stamp difference minus 2 in place of plus 2
+    file=fcm_counter_engine.sv
+    sed -i 's/timer_q - write_stamp_q + 8\x27d2/timer_q - write_stamp_q - 8\x27d2/' "$out/$file"
+    ;;
   *)
     echo "mutate.sh: unknown mutant $mutant" >&2
     exit 1
