@@ -63,7 +63,7 @@ Every figure is from release run l35 unless the row names another.
 | scan | 4 chains, one clock each; every functional flop on a chain; core chains balanced | 6,402 of 6,402 on a chain; 2,912 and 2,912 core, 418 rxclk, 160 sclk | floorplan check; `make scan-shift` |
 | gate-level simulation | every run from three random starts and all ones | 24 of 24 | sign-off `gatesim` |
 | line and branch coverage | 90% each | 99.451% / 99.329% | sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20; the 3 named mutants | sign-off `mutants`; `make equivalence`; `make bench-mutants` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20; the 4 named mutants | sign-off `mutants`; `make equivalence`; `make bench-mutants` |
 | timing on the kit's 0.1.4 Liberty | WNS >= 0 | +0.472 / +0.066 ns | `make view-check-kit` |
 | timing with metal fill | WNS >= 0 | +0.272 / +0.097 ns | `make fill-timing` |
 | hand-off views; four-state reset; signal layers above Metal5 | as in release 1.1 | pass; pass; 0 of 45,050 nets | `make views`, `make view-check`; `make xcheck`; `make top-layer` |
@@ -75,15 +75,15 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the three named mutants that the bench must catch (`make
+checks, the four named mutants that the bench must catch (`make
 bench-mutants`) and their bad case, the flow through spare cell placement
 (which stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the floorplan, scan
 and spare coverage check on the placed design, early sign-off of the
 constraints on that database, and the floorplan check on two bad inputs,
 which must fail. Its last line counts the steps that passed and failed. On
-a clean clone of 5ffa5b9 with an empty HOME it passed 5 of 5 steps in
-18 min 13 s.
+a clean clone of 21d3609 with an empty HOME it passed 5 of 5 steps in
+21 min 5 s.
 
 A release is built and signed off by
 
@@ -104,7 +104,7 @@ the command's `record` check compares the run with `runs/signoff.csv`.
 | `make passthrough-sdf`, `make bench`, `make bench-terms64` | the pass-through bench with SDF delays; the bench with `runt_carry`; the workload, runt and errored runs at 64 terms |
 | `make antenna-strict`, `make view-check-kit`, `make fill-timing` | the stricter antenna reading; timing on the kit's 0.1.4 cell Liberty; timing with the metal fill |
 | `make term-write-proof`, `make equivalence` | the term write proof and the equivalence proofs of three surviving mutants |
-| `make bench-mutants` | three named mutants of the flow table's holding register and of the count latency, each built into a bench of its own, which the flows run must fail |
+| `make bench-mutants` | four named mutants of the flow table's holding register and of the count latency, each built into a bench of its own, which the flows or workload run must fail |
 | `make power-report` | the command's power figures, power by unit, and core clock gating with each gate's enable duty in the workload window |
 | `make root-net` | the rxclk root's height against its pad pin and the routed length of its output net |
 | every `*-bad` target | each own check on its bad input, which must fail |
@@ -159,10 +159,11 @@ Closed in revision 3:
 - every functional flop on a scan chain
 - the power report (`make power-report`), seen to fail on a cut input
 - bench tests for a flow entry's words read before its tag after a chip
-  reset, for the holding register cleared by a monitor reset, and for
-  MAX_LATENCY after frames that match no rule (flows run); the mutants of
-  the holding register's two resets and of the flow latency are caught,
-  by `make bench-mutants` in CI
+  reset, for the holding register cleared by a monitor reset, for
+  MAX_LATENCY after frames that match no rule (flows run), and for the
+  exact MAX_LATENCY of the workload; the mutants of the holding register's
+  two resets and of both count latencies are caught, by `make
+  bench-mutants` in CI
 
 Open:
 
