@@ -43,3 +43,5 @@ l32,0a359d2,final,0.756,0.000,0.089,0,0,828246,mended RTL with the frame copies 
 l33,b578f8a,9_cts,0.129,0.000,0.068,,,,one frame-copy clock gate per term (not committed); core 2.474 to 3.192 ns on placement estimates; stopped
 l34,c052a54,final,0.728,0.000,0.086,0,0,825842,frame copies on the ungated clock with the frozen outline and placement density 0.65 (6cb95c0) and the spare trim of 7434c73; sign-off at 7434c73 29 passed and failed record only (no --record); clock report: core skew 0.371 ns and rxclk 0.339 ns without spares but spare_4_flop the latest rxclk sink (2.691 ns) and spare_66_flop level with the latest core sink
 l35,caf2e81,final,0.620,0.000,0.088,0,0,825786,release run from a clean clone: stages to detailed routing from 7434c73 and ECO rounds from 0587b14 (stopped twice in the ECO rounds and restarted there); SIGNOFF PASS with 29 passed and every own check passed (power-report and power-report-bad after the scripts of 03a8556); core skew 0.375 ns and rxclk 0.340 ns; power 69.64 mW
+l36,77a6fb6,11_route,-0.775,-1.850,0.051,,,,release run with the flows run's holding-register and MAX_LATENCY tests; stopped by hand in the first ECO round once the workload's exact MAX_LATENCY test (21d3609) was added; its detailed-route timing equals l37's
+l37,21d3609,final,0.620,0.000,0.088,0,0,825786,release run 1.3.1: make signoff SIGNOFF_ARGS=--record in one pass from a clean clone with an empty build folder and HOME; SIGNOFF PASS with 29 passed and every own check passed; every recorded figure equals l35's but the bench's half-word count (93548 for 93353)

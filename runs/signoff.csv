@@ -1,6 +1,6 @@
 name,figure,value
 kultarr_fcm,bench_count_latency_cycles,28
-kultarr_fcm,bench_passthrough_halfwords,93353
+kultarr_fcm,bench_passthrough_halfwords,93548
 kultarr_fcm,bench_passthrough_latency_cycles,2.5
 kultarr_fcm,bench_passthrough_latency_ns,47.06
 kultarr_fcm,bench_traffic_end_ns,238687
