@@ -6,7 +6,9 @@ included. Releases 1.0 and 1.1 are silicon revision 1 (ID 0x46434D01).
 Release 1.2 is revision 2 (ID 0x46434D02), a metal-only ECO on the 1.1
 database with its own level, ``kultarr_fcm_eco1``. Release 1.3 is revision
 3 (ID 0x46434D03), a full-mask revision that takes the revision 2 function
-into the RTL. The head builds only the current revision. Revisions 1 and 2
+into the RTL. Release 1.3.1 is the layout of 1.3, rebuilt in one pass and
+signed off with the bench tests that 1.3 lacked; the chip and its ID are
+those of 1.3. The head builds only the current revision. Revisions 1 and 2
 are built from their releases' commits.
 
 Every release was signed off by one run of ``make signoff`` in a clean
@@ -26,13 +28,15 @@ release  revision  commit       run          date                               
                                              (2 h 58 min)
 1.3      3         caf2e81      l35          2026-12-26 15:19 to 17:56 (2 h 37 min,     ``make signoff SIGNOFF_ARGS=--record``
                                              ECO rounds restarted at 16:10, 16:46)
+1.3.1    3         21d3609      l37          2026-12-27, 05:41 to 07:47 (2 h 6 min)     ``make signoff SIGNOFF_ARGS=--record``
 =======  ========  ===========  ===========  =========================================  ======================================
 
 Each run's verdict lines are in ``runs/signoff_l14.txt``,
-``runs/signoff_l16.txt``, ``runs/signoff_l19.txt`` and
-``runs/signoff_l35.txt``, and its record in ``runs/release_1.0.rst``,
-``runs/release_1.1.rst``, ``runs/release_1.2.rst`` and
-``runs/revision_3_mends.rst``. ``runs/runs.csv`` has a row for each.
+``runs/signoff_l16.txt``, ``runs/signoff_l19.txt``,
+``runs/signoff_l35.txt`` and ``runs/signoff_l37.txt``, and its record in
+``runs/release_1.0.rst``, ``runs/release_1.1.rst``,
+``runs/release_1.2.rst``, ``runs/revision_3_mends.rst`` and
+``runs/release_1.3.1.rst``. ``runs/runs.csv`` has a row for each.
 
 Main figures
 ------------
@@ -43,6 +47,7 @@ corner 1.08 V 125 C, fast corner 1.32 V -40 C.
 
 =====================================  ===============  ===============  ==================  ============
 figure                                 1.0, l14         1.1, l16         1.2, l19            1.3, l35
+                                                                                             and 1.3.1, l37
 =====================================  ===============  ===============  ==================  ============
 sign-off verdict                       PASS, 30 passed  PASS, 29 passed  PASS, 30 passed     PASS, 29 passed
 setup WNS, every mode and corner       +0.267 ns        +0.892 ns        +0.892 ns           +0.620 ns
@@ -57,6 +62,7 @@ rxclk / core skew, slow                0.314 / 0.508    0.453 / 0.536    0.453 /
                                        ns               ns                                   ns
 =====================================  ===============  ===============  ==================  ============
 
+Run l37 gave every figure of the last column to the digit that l35 gave.
 The l19 column is revision 2 (``kultarr_fcm_eco1``). Run l19 also rebuilt
 1.1, and its ``kultarr_fcm`` figures equal l16's to the last digit. The
 39,852 cells of revision 2 are the patched RTL resynthesized as the
@@ -84,6 +90,7 @@ release  rebuild and sign off at           command                     rows in `
 1.2      bce1cb4                           ``make signoff``            ``kultarr_fcm`` and ``kultarr_fcm_eco1``
                                                                        of run l19
 1.3      6150638                           ``make signoff``            ``kultarr_fcm`` of run l35
+1.3.1    c604cb1                           ``make signoff``            ``kultarr_fcm`` of run l37
 =======  ================================  ==========================  ==========================================
 
 Commits 61442a6 and bce1cb4 differ from f6d60c0 and 28d0184 in documents
@@ -113,6 +120,8 @@ ad48495  20                 0
 bce1cb4  20                 20
 caf2e81  20                 20
 6150638  20                 20
+21d3609  20                 20
+c604cb1  20                 20
 =======  =================  ======================
 
 Release 1.0 has 19 rows, without the ``multicycles`` figure that later
@@ -257,3 +266,31 @@ and changes no flow file, so the command and the own checks ran the bench
 of caf2e81. The earlier revision 3 runs and the changes that followed them
 are in ``runs/revision_3_development.rst`` and
 ``runs/revision_3_mends.rst``.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds bench tests and changes no RTL or flow file. The flows
+run reads a flow entry's other words before its tag after a chip reset,
+reads the entry held by the holding register again after a monitor reset,
+and reads MAX_LATENCY after frames that match no rule; the workload run
+reads MAX_LATENCY exactly. Four named mutants of the holding register and
+of the count latency, which the earlier bench let pass, are caught, and
+``make bench-mutants`` runs them in ``make ci``.
+
+============================================  ==================================
+release commit                                21d3609
+release run, date                             l37, 2026-12-27 05:41 to 07:47
+command                                       ``make signoff SIGNOFF_ARGS=--record``
+                                              in a clean clone of 21d3609
+commit holding the run's own rows             c604cb1
+rebuild and sign off there                    ``make signoff``
+row count (``kultarr_fcm``) at that commit    20
+============================================  ==================================
+
+Run l37 built every stage in one pass from one commit, with an empty build
+folder and HOME, and ran the sign-off command and every own check on that
+layout. Its recorded figures equal l35's but for the bench's half-word
+count, and ``make picture`` on its database gives the committed picture
+byte for byte (``runs/release_1.3.1.rst``). Run l36 at 77a6fb6 was
+stopped in its first ECO round when the workload test was added.

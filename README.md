@@ -12,54 +12,58 @@ index leaves that entry unchanged. Seven SRAM macros hold the counters and
 the flow table, and a mode-0 SPI port carries configuration and readout. The
 chip is hardened flat as one level, `kultarr_fcm`, pad ring included.
 
-This is revision 3 (release 1.3, ID 0x46434D03), a full-mask revision that
-takes the revision 2 function into the RTL, mends three faults of the first
-revision 3 RTL (frame CRC bit order, TERM_CONTROL writes during a frame, and
-SPI commands while the core is held in reset), and fixes the clock roots,
-the spare flops and the spare grid in the base layers. Every release,
-the commit that rebuilds it and its figures are in `doc/releases.rst`.
+This is revision 3 (release 1.3.1, ID 0x46434D03), a full-mask revision
+that takes the revision 2 function into the RTL, mends three faults of the
+first revision 3 RTL (frame CRC bit order, TERM_CONTROL writes during a
+frame, and SPI commands while the core is held in reset), and fixes the
+clock roots, the spare flops and the spare grid in the base layers. Release
+1.3.1 is the layout of release 1.3 with bench tests of the flow table's
+holding register and of MAX_LATENCY added. Every release, the commit that
+rebuilds it and its figures are in `doc/releases.rst`.
 
 ![Kultarr-FCM placement by unit](doc/kultarr_fcm.png)
 
 The picture is drawn by `make picture` from the final database of release
-run l35, with the grid and wires left out: pads grey, SRAM macros blue,
+run l37, with the grid and wires left out: pads grey, SRAM macros blue,
 registers coloured by unit, spare cells pink and clock buffers amber.
 
-**Status: signed off.** Release run l35 (`make signoff
-SIGNOFF_ARGS=--record` in a clean clone, sign-off at commit caf2e81) ended
+**Status: signed off.** Release run l37 (`make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit 21d3609 with an empty
+build folder and HOME, one pass from synthesis to the last own check) ended
 in `SIGNOFF PASS kultarr_fcm: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`, and every own check passed, the power report and
-its bad case after the script fix of 03a8556 (`runs/signoff_l35.txt`). The
-run's ECO rounds were run again twice in the same clone after fixes, as
-`runs/revision_3_mends.rst` records; no flow file changed after 0587b14.
+levels, faults, record`, and every own check passed
+(`runs/signoff_l37.txt`). The commits after 21d3609 change documents, run
+records and `runs/signoff.csv` only. Its figures equal those of run l35,
+release 1.3, but for the bench's half-word count
+(`runs/release_1.3.1.rst`).
 
 ## Targets and measured results
 
 Slow corner 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C, 5% OCV.
 Timing is on the sign-off command's extraction, and the lane and clock
 figures come from the project's scripts on the same layout and parasitics.
-Every figure is from release run l35 unless the row names another.
+Every figure is from release run l37 unless the row names another.
 
-| target | limit | l35 | source |
+| target | limit | l37 | source |
 |---|---|---|---|
 | logic cells | 32 to 64 terms nearest 30,000; ceiling 60,000 | 32,244 (41,535 synthesized) | sign-off `size` |
 | count latency, back-to-back minimum frames | at most 38 core cycles | 28 (46 terms); 37 at 64 terms | sign-off bench; `make bench-terms64` |
 | pass-through latency | constant, at most 4 rxclk cycles | 2.5 cycles (47.06 ns) in every run | sign-off bench |
 | die area (goal) | at most 5,864,320 um2 | 5,864,320 um2 (1904 x 3080 um) | sign-off goals |
-| utilization (cells + macros over core) | 52% | 53.1% at the floorplan; 54.83% with spares, 54.43% without, placed (CI on caf2e81) | floorplan stage; floorplan check |
+| utilization (cells + macros over core) | 52% | 53.1% at the floorplan; 54.83% with spares, 54.43% without, placed (CI on 21d3609) | floorplan stage; floorplan check |
 | setup and hold, every mode and corner | WNS >= 0 | +0.620 / +0.088 ns | sign-off `slack` |
 | rxclk insertion and skew, slow | 3.5 ns; 0.5 ns | 2.609 ns; 0.340 ns | `make clock-report` |
 | core insertion and skew, slow | 3.5 ns; 0.6 ns | 2.840 ns; 0.375 ns | `make clock-report` |
 | clock slew | 150 ps at the typical corner | 111.51 ps | sign-off `clocks` |
 | spare flops on the trees | ungated leaf; no spare the earliest or latest sink at slow | 79 of 79 ungated; none at an end | `make clock-report` |
-| spare coverage | core: two core groups within 300 um; rxclk, sclk: a flop of the clock within 300 um | worst 268.3, 236.6 and 192.2 um (CI on caf2e81) | floorplan check |
+| spare coverage | core: two core groups within 300 um; rxclk, sclk: a flop of the clock within 300 um | worst 268.3, 236.6 and 192.2 um (CI on 21d3609) | floorplan check |
 | receive capture spread, 18 lanes, both edges | 0.5 ns | 0.117 ns slow, 0.024 ns fast | `make lane-skew` |
 | transmit window; spread at the pins | 3.0 ns before, 1.5 ns after txclk; 0.8 ns | 8.905 / 8.250 ns; 0.300 ns (slow) | `make lane-skew` |
 | slew and capacitance | Liberty limits | met | sign-off `electrical` |
 | antennas | none; no gate over 200 in the stricter reading | none; largest 186.2 | sign-off `antenna`; `make antenna-strict` |
 | static IR drop per rail, pads as sources | 2% | 0.303% | sign-off `ir` |
 | DRC with density rules; LVS | clean | clean | sign-off `drc`, `lvs` |
-| power, workload traffic window | recorded | 69.64 mW at the typical corner (`runs/power_report_l35.txt`) | sign-off `power`; `make power-report` |
+| power, workload traffic window | recorded | 69.64 mW at the typical corner (`runs/power_report_l35.txt`, the same in l37) | sign-off `power`; `make power-report` |
 | scan | 4 chains, one clock each; every functional flop on a chain; core chains balanced | 6,402 of 6,402 on a chain; 2,912 and 2,912 core, 418 rxclk, 160 sclk | floorplan check; `make scan-shift` |
 | gate-level simulation | every run from three random starts and all ones | 24 of 24 | sign-off `gatesim` |
 | line and branch coverage | 90% each | 99.451% / 99.329% | sign-off `coverage` |
@@ -83,7 +87,8 @@ and spare coverage check on the placed design, early sign-off of the
 constraints on that database, and the floorplan check on two bad inputs,
 which must fail. Its last line counts the steps that passed and failed. On
 a clean clone of 21d3609 with an empty HOME it passed 5 of 5 steps in
-21 min 5 s.
+21 min 5 s; the commits after it change documents, run records and
+`runs/signoff.csv` only.
 
 A release is built and signed off by
 
@@ -171,15 +176,12 @@ Open:
   the ECO rounds correct them on the extraction. Two rounds are all there
   is: a spare that a round moves is judged again only by the next round and
   the clock report.
-- The release run's ECO rounds were run again twice in its build folder
-  after fixes, and its power report ran by hand after a script fix. No
-  single pass from one commit has built this layout; a rebuild at the
-  current head would, since no flow file changed after 0587b14.
 - The command draws its mutants at random. The three matcher survivors of
   run l34 are caught by the bench test of caf2e81 when applied by hand,
-  but l35's draw did not include them.
+  but the draws of l35 and l37 did not include them. The four named
+  mutants of `make bench-mutants` were not in l37's draw either.
 - The clock gates' enable duty in the workload's traffic window is 0% for
-  all 46 term gates in l35, since no term is written in that window, so the
+  all 46 term gates in l37, since no term is written in that window, so the
   workload exercises no gated clock.
 - The flow's repair stages time only the slow and fast corners. The typical
   corner's clock slew is judged by the sign-off command.
