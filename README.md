@@ -67,7 +67,7 @@ Every figure is from release run l37 unless the row names another.
 | scan | 4 chains, one clock each; every functional flop on a chain; core chains balanced | 6,402 of 6,402 on a chain; 2,912 and 2,912 core, 418 rxclk, 160 sclk | floorplan check; `make scan-shift` |
 | gate-level simulation | every run from three random starts and all ones | 24 of 24 | sign-off `gatesim` |
 | line and branch coverage | 90% each | 99.451% / 99.329% | sign-off `coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20; the 4 named mutants | sign-off `mutants`; `make equivalence`; `make bench-mutants` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20; the 4 named mutants (CI on 21d3609) | sign-off `mutants`; `make equivalence`; `make bench-mutants` |
 | timing on the kit's 0.1.4 Liberty | WNS >= 0 | +0.472 / +0.066 ns | `make view-check-kit` |
 | timing with metal fill | WNS >= 0 | +0.272 / +0.097 ns | `make fill-timing` |
 | hand-off views; four-state reset; signal layers above Metal5 | as in release 1.1 | pass; pass; 0 of 45,050 nets | `make views`, `make view-check`; `make xcheck`; `make top-layer` |
